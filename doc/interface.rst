@@ -290,7 +290,7 @@ Flit format
    * - 246:245
      - Phase of a data flit: 0 first of a pair, 1 middle, 2 last, 3 middle with padding (the pair ends here).
    * - 244:240
-     - Sequence, one more than the previous flit of the channel, modulo 32. It restarts at 0 with each SYNC flit.
+     - Sequence, one more than the previous flit of the channel, modulo 32. A SYNC flit carries 0 and the flit after it 1.
    * - 239:16
      - Payload, 224 bits.
    * - 15:0
@@ -306,6 +306,9 @@ lone write is therefore never held back.
 
 The CRC is CRC-16/CCITT (polynomial 0x1021, initial value 0xFFFF, no reflection,
 no final XOR) over bits 255 down to 16, most significant bit first.
+
+The PHY and the link below it deliver every flit once and in order. The CRC
+is for the remote die's own error detection; the block does not replay flits.
 
 A marker is carried as the flag of the data flit in which the write that it
 follows ends (the middle flit for W0, the last flit for W1). A marker-only flit
@@ -398,7 +401,9 @@ Idle and clock gating
 
 With no write in the pool, no epoch in flight, no release held and
 ``CTRL.GATE_EN`` set, the fclk root gate closes. Each channel's lclk root gates
-close when its FIFO and framer are empty and no marker is outstanding. Before a
+close when its FIFO and framer are empty, no marker is outstanding, no rate
+switch or SYNC echo is pending, and neither side of the channel has been in
+reset within the synchronizer depth. Before a
 gate closes the ready outputs behind it are low for a cycle. A write or a
 release offered while the gate is closed wakes it, and is accepted a few
 cycles later. The free-running branch keeps the AHB slave, the wake logic and
