@@ -1,0 +1,102 @@
+Bosten-WFM design review
+========================
+
+The plan was reviewed against the requirements before design work started.
+Each finding (R1 to R10) was shown with a concrete failing case, and the plan
+was changed for all but R10, which stands as a note to check. Rows C1 to C6
+are protocol cases found while the interface was settled, and the outcome named
+in each row is the one that *Bosten-WFM interface* specifies.
+
+The last column names the testbench run (``+test=...``), protocol model or flow
+check that covers the case. It does not say that the run passes, which the run
+table records. Open means that nothing covers the case yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 7 32 32 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - high
+     - Markers took a dispatch slot and a whole flit. At one write per cycle and one release per 8 ns (8.48 ``fclk``), 4 of every 8.48 slots went to markers, so ``write_cycles_per_write`` was about 1.9 and the pool filled after about 500 ns. At half rate a channel needed 3.18 data flits, a marker flit and padding in every 8 ns against 4.
+     - Marker lane beside the beat into each partition. The marker takes spare FIFO word bits or a marker-only word and travels as a flag in the flit header. A marker-only flit goes out only when no data flit is ready.
+     - ``+test=workload`` (goal), ``+test=workload_half`` (asserted)
+   * - R2
+     - high
+     - Resets broke marker accounting. A link reset with the acked count at 5 took the Gray bus from 00111 to 00000 in one edge, and the top counted 27 returns. After ``fclk_rst_n`` alone a stale ack returned a new epoch's marker, so a fence was acked before its writes. Waiting for lost markers instead left the oldest epoch, and ``rel_ready``, stuck.
+     - Returns cross as per-cycle increments, none during reset. Both sides of each crossing reset together by handshake. A generation bit in the flit header, echoed by the ack word, drops stale acks. A link reset counts the channel's outstanding markers as returned (``mk_flush``) and sets ``CHSTAT.LOST``.
+     - ``+test=reset_lclk``, ``+test=reset_fclk``, message model
+   * - R3
+     - high
+     - The ack register sat on a raw PHY clock. On ``lclk_hi`` at half rate each 2 ns ack word was taken twice and a marker credited early. On ``lclk_lo`` at full rate half of the words were missed. The register also sat about 180 ps ahead of the transmit registers' mean arrival, against a 50 ps port window.
+     - Ack register on the gated, muxed tree. The root gates stay open while a marker is outstanding. The ack word carries a cumulative count, so a double or missed sample changes nothing.
+     - ``+test=fences`` at both rates, ``+test=rate_switch``. Skew after partition CTS: open
+   * - R4
+     - high
+     - An AHB write in the first cycle after ``fclk_rst_n`` rose was dropped. The slave's synchronized reset was still low at the address-phase edge, ``hreadyout`` was 1, and the transfer completed OKAY.
+     - Address-phase register without reset. Wait states while the slave or the register block behind the address is still in reset.
+     - ``+test=reset_fclk`` (write and read-back in the first cycle after), ``+test=reset_lclk`` (channel register)
+   * - R5
+     - high
+     - Synchronous reset behind idle root gates. At power-up the gate enable was 0 or X, so the free list, epoch table, ``wr_ready`` and ``rel_ready`` left reset unknown. A link reset of an idle channel left the write side at 37 and the read side at 0, so 37 old flits went out again. A write offered while asleep with ``wr_ready`` high was lost.
+     - Each gate enable resets to on and stays on while its own domain or the paired side is in reset, and for the synchronizer depth after. Readies fall for a cycle before a gate closes and rise only once it runs.
+     - ``+test=idle``. Four-state run from power-up: open
+   * - R6
+     - medium
+     - Top area at 0.13 um2 a cell. The flops that the plan named (free list 2,048, repeaters 1,344, epoch masks 1,024, about 5,500 in all) already took 2,000 of the 2,210 um2 given to all 17,000 cells, and the strip would have sat at 69% before CTS.
+     - Areas from the register inventory, flops at 0.3645 um2 and other cells at 0.09 um2 (*Bosten-WFM plan*, *Sizes*). The free list may become a bitmap if the strip is short.
+     - Open: first synthesis area against the outline, utilization check in CI
+   * - R7
+     - medium
+     - Insertion caps at SS with RVT clock cells. For lclk, gate 48 + mux 70 + test mux 70 + tree 226 = 414 of 420 ps. For ``fclk``, 594 of 600 ps. One more buffer broke both.
+     - LVT clock cells, ``scan_clk`` folded into the mux's output gate, and a split of 150 + 230 ps for lclk and 300 + 250 ps for ``fclk``.
+     - Open: insertion after partition CTS at SS in full and half, flat ``fclk`` insertion after top CTS
+   * - R8
+     - medium
+     - The free-running ``fclk`` branch (AHB, wake) arrived at about 200 ps and the gated branch at about 500 ps. The AHB port registers were 246 ps early against a 47 ps window, with about 300 ps of skew into gated logic against the 100 ps cap.
+     - Free branch built from the same cells (a clock gate tied on) and balanced to the gated branch's mean within 20 ps at SS and FF.
+     - Sign-off timing of the AHB port budgets. Skew with the free-branch sinks: open
+   * - R9
+     - low
+     - Waking the lclk tree from the FIFO pointer added 2 lclk (7.9 of 8), and a write arriving while asleep had no defined start of count.
+     - Latency counted from the acceptance edge to the last flit on the port. Ingest raises ``lclk_wake`` as soon as the hash is known.
+     - ``+test=latency`` (gates off before each write, both rates)
+   * - R10
+     - note
+     - The top's 2.0% IR share may be tight, with 36 macros at 3 mW on about 0.04 mm2 (about 2.7 W/mm2). Not shown, because the feed into the top's grid was not fixed.
+     - Kept. The split is checked at the first power grid run before it is relied on.
+     - Open: IR drop at both levels from the first grid run
+   * - C1
+     - high
+     - One ack word can ack several markers, so the acked count can jump by more than one per lclk cycle. A Gray crossing of that count changes several bits in one edge, and the ``fclk`` side can read a false count.
+     - A local acked counter steps towards the received count by at most one per lclk cycle, and only that counter crosses, as 5-bit Gray. Outcome: each marker is returned once, at most a few lclk cycles later.
+     - ``+test=rate_switch`` (acks during the pause), ``+test=fences``. Gray bus skew: open
+   * - C2
+     - high
+     - Two resets of a channel within one round trip flip the generation back to its old value. Acks of flits sent before the first reset then match again and return markers that never reached the remote die.
+     - The generation does not flip again while a SYNC echo is pending. After any reset one SYNC flit goes out and all other flits wait for the echo with count 0. A cold reset sets the generation to 0 and relies on the same echo. Outcome: stale ack words are ignored.
+     - ``+test=reset_lclk`` (second reset before the echo), message model
+   * - C3
+     - high
+     - A link reset drops the words between the pool and the partition (up to 8 in the dispatch pipeline), and their markers with them, so an epoch waits for a marker that never arrives.
+     - ``in_ready`` goes low and the partition takes the words still on their way for 8 ``fclk`` cycles before its ``fclk`` side resets, and ``mk_flush`` follows. Outcome: writes still in the pool are sent after the reset. Words already in the FIFO are lost, their markers count as returned, and ``CHSTAT.LOST`` is set.
+     - ``+test=reset_lclk``, message model
+   * - C4
+     - high
+     - Two releases of one unit in one open epoch set one mask bit and got one ack, so the unit waited for a second ack that never came.
+     - The second release is held in the release input register with ``rel_ready`` low and joins the next epoch. Outcome: every accepted release gets its own ack.
+     - ``+test=fences``, cycle model
+   * - C5
+     - high
+     - The PHY could not tell when the transmit rate changed, so it could take the first flits at the new rate on the old clock.
+     - ``phy<c>_tx_half``, registered on the muxed tree, changes at the first edge of the new clock, with ``phy<c>_tx_valid`` low on that edge and on the last edge of the old clock. Outcome: no flit is lost, repeated or reordered.
+     - ``+test=rate_switch``
+   * - C6
+     - high
+     - An AHB write whose address phase was taken before a reset could complete after it, with ``hwdata`` of a later transfer.
+     - While the ``fclk_rst_n`` port is low the address-phase valid bit is cleared and ``hreadyout`` is high, both registered with the raw port as a synchronous input. Outcome: a transfer pending when reset falls is dropped, and one taken in the first cycle after reset is kept with wait states.
+     - ``+test=reset_fclk``
