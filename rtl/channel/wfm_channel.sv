@@ -47,4 +47,228 @@ module wfm_channel
   input  logic                        phy_rx_valid
 );
 
+  localparam int WORD_W = BEAT_W + 2 + EPOCH_W;
+
+  // fclk side
+  logic                 fabric_rst;
+  logic                 run;
+  logic                 xf_rst;
+  logic                 flush;
+  logic                 lost_set;
+  logic                 link_down;
+  logic                 fifo_holds;
+  logic                 beat_taken;
+  logic                 marker_taken;
+  logic [5:0]           outstanding;
+  logic                 rate_half;
+  logic                 switching;
+  logic                 link_busy_f;
+  logic                 wake_q;
+  logic                 chan_busy_q;
+
+  // lclk side
+  logic                 lclk;
+  logic                 cold;
+  logic                 xl_rst;
+  logic                 link_reset;
+  logic                 gen;
+  logic                 echo_wait;
+  logic                 not_empty;
+  logic [WORD_W-1:0]    rd_word;
+  logic                 rd_en;
+  logic                 sync_sent;
+  logic                 echo_seen;
+  logic                 marker_sent;
+  logic                 framer_holds;
+  logic                 framer_busy;
+  logic                 switch_hold;
+  logic                 delta_valid;
+  logic [ACK_COUNT_W-1:0] delta;
+  logic                 markers_pending;
+  logic                 link_busy_q;
+
+  // Scan chains are stitched by the flow, which connects scan_in then.
+  assign scan_out = '0;
+
+  // verilator lint_off UNUSEDSIGNAL
+  logic [CHAN_SCAN_CHAINS-1:0] scan_in_unused;
+  assign scan_in_unused = scan_in;
+  // verilator lint_on UNUSEDSIGNAL
+
+  // clocks
+  wfm_lclk_mux u_lclk_mux (
+    .lclk_hi       (lclk_hi),
+    .lclk_lo       (lclk_lo),
+    .scan_clk      (scan_clk),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .lclk_rst_n    (lclk_rst_n),
+    .fclk_rst_n    (fclk_rst_n),
+    .wake          (wake_q),
+    .link_busy     (link_busy_q),
+    .rate_half     (rate_half),
+    .cold          (cold),
+    .tx_idle       (!phy_tx_valid),
+    .switch_hold   (switch_hold),
+    .phy_tx_half_q (phy_tx_half),
+    .lclk          (lclk)
+  );
+
+  // resets and generation
+  wfm_chan_reset u_chan_reset (
+    .fclk                (fclk),
+    .fclk_rst_n          (fclk_rst_n),
+    .fifo_holds          (fifo_holds),
+    .markers_outstanding (outstanding != 6'd0),
+    .fabric_rst          (fabric_rst),
+    .run                 (run),
+    .xf_rst_q            (xf_rst),
+    .flush               (flush),
+    .lost_set            (lost_set),
+    .mk_flush_q          (mk_flush),
+    .link_down_f         (link_down),
+    .lclk                (lclk),
+    .lclk_rst_n          (lclk_rst_n),
+    .framer_holds        (framer_holds),
+    .sync_sent           (sync_sent),
+    .echo_seen           (echo_seen),
+    .cold                (cold),
+    .xl_rst              (xl_rst),
+    .link_reset_q        (link_reset),
+    .gen_q               (gen),
+    .echo_wait_q         (echo_wait)
+  );
+
+  // crossing FIFO
+  wfm_xfifo #(
+    .WORD_W (WORD_W)
+  ) u_xfifo (
+    .fclk            (fclk),
+    .fabric_rst      (fabric_rst),
+    .xf_rst          (xf_rst),
+    .run             (run),
+    .in_valid        (in_valid),
+    .in_data         (in_data),
+    .in_marker_valid (in_marker_valid),
+    .in_marker_epoch (in_marker_epoch),
+    .in_ready_q      (in_ready),
+    .in_beat_q       (beat_taken),
+    .in_marker_q     (marker_taken),
+    .fifo_holds      (fifo_holds),
+    .lclk            (lclk),
+    .cold            (cold),
+    .xl_rst          (xl_rst),
+    .rd_en           (rd_en),
+    .not_empty       (not_empty),
+    .rd_word         (rd_word)
+  );
+
+  // flit framer
+  wfm_framer #(
+    .WORD_W (WORD_W)
+  ) u_framer (
+    .lclk           (lclk),
+    .link_reset     (link_reset),
+    .not_empty      (not_empty),
+    .rd_word        (rd_word),
+    .rd_en          (rd_en),
+    .gen            (gen),
+    .echo_wait      (echo_wait),
+    .switch_hold    (switch_hold),
+    .sync_sent_q    (sync_sent),
+    .marker_sent    (marker_sent),
+    .holds          (framer_holds),
+    .busy           (framer_busy),
+    .phy_tx_data_q  (phy_tx_data),
+    .phy_tx_valid_q (phy_tx_valid)
+  );
+
+  // ack receive
+  wfm_ack_rx u_ack_rx (
+    .lclk          (lclk),
+    .link_reset    (link_reset),
+    .phy_rx_ack    (phy_rx_ack),
+    .phy_rx_valid  (phy_rx_valid),
+    .gen           (gen),
+    .echo_wait     (echo_wait),
+    .sync_sent     (sync_sent),
+    .echo_seen     (echo_seen),
+    .delta_valid_q (delta_valid),
+    .delta_q       (delta)
+  );
+
+  // marker counters
+  wfm_marker_count u_marker_count (
+    .lclk          (lclk),
+    .link_reset    (link_reset),
+    .xl_rst        (xl_rst),
+    .marker_sent   (marker_sent),
+    .delta_valid   (delta_valid),
+    .delta         (delta),
+    .pending       (markers_pending),
+    .fclk          (fclk),
+    .fabric_rst    (fabric_rst),
+    .xf_rst        (xf_rst),
+    .run           (run),
+    .marker_taken  (marker_taken),
+    .flush         (flush),
+    .mk_return_q   (mk_return),
+    .outstanding_q (outstanding)
+  );
+
+  // channel registers
+  wfm_chan_regs u_chan_regs (
+    .fclk         (fclk),
+    .fabric_rst   (fabric_rst),
+    .reg_sel      (reg_sel),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_rdata_q  (reg_rdata),
+    .reg_ready_q  (reg_ready),
+    .beat_taken   (beat_taken),
+    .marker_taken (marker_taken),
+    .mk_return    (mk_return),
+    .flush        (flush),
+    .outstanding  (outstanding),
+    .lost_set     (lost_set),
+    .link_down    (link_down),
+    .phy_tx_half  (phy_tx_half),
+    .echo_wait    (echo_wait),
+    .gen          (gen),
+    .rate_half_q  (rate_half),
+    .switching    (switching)
+  );
+
+  // link activity
+  always_ff @(posedge lclk) begin
+    if (cold) begin
+      link_busy_q <= 1'b1;
+    end else begin
+      link_busy_q <= link_reset || echo_wait || framer_busy || not_empty || markers_pending || switch_hold;
+    end
+  end
+
+  wfm_sync u_sync_link_busy (
+    .clk   (fclk),
+    .rst_n (!fabric_rst),
+    .d     (link_busy_q),
+    .q     (link_busy_f)
+  );
+
+  // Wake the link clocks and keep fclk running while the channel has work.
+  // The link-down term is also asserted straight from the reset synchronizer,
+  // so a link reset reaches the top while fclk is gated.
+  always_ff @(posedge fclk) begin
+    if (fabric_rst) begin
+      wake_q <= 1'b1;
+      chan_busy_q <= 1'b1;
+    end else begin
+      wake_q <= lclk_wake || fifo_holds || (outstanding != 6'd0) || link_down || switching;
+      chan_busy_q <= fifo_holds || (outstanding != 6'd0) || link_down || switching || link_busy_f;
+    end
+  end
+
+  assign chan_busy = chan_busy_q || link_down;
+
 endmodule
