@@ -16,11 +16,8 @@ help:
 	@echo "make signoff  rebuild both levels and run the full sign-off"
 
 # lint
-RTL_FILES := rtl/wfm_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/models/*.sv)) \
-             $(sort $(wildcard rtl/channel/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-
 lint:
-	verilator --lint-only -Wall --timing --top-module bosten_wfm $(RTL_FILES)
+	bash scripts/lint.sh
 
 # protocol models
 model:

@@ -26,7 +26,6 @@ package wfm_pkg;
   localparam int FLIT_HDR_W = 16;
   localparam int FLIT_PAYLOAD_W = 224;
   localparam int CRC_W = 16;
-  localparam logic [1:0] KIND_IDLE = 2'd0;
   localparam logic [1:0] KIND_DATA = 2'd1;
   localparam logic [1:0] KIND_MARKER = 2'd2;
   localparam logic [1:0] KIND_SYNC = 2'd3;
