@@ -89,7 +89,8 @@ module wfm_ingest
     end
   end
 
-  assign wr_ready = wr_ready_q;
+  // mask with the reset, which asserts at once, so no beat is taken at the edge that starts it
+  assign wr_ready = wr_ready_q && rst_n;
 
   // fold the line address two bits at a time
   always_comb begin

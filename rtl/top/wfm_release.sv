@@ -107,7 +107,8 @@ module wfm_release
     end
   end
 
-  assign rel_ready = rel_ready_q;
+  // mask with the reset, which asserts at once, so no beat is taken at the edge that starts it
+  assign rel_ready = rel_ready_q && rst_n;
 
   // RELEASES register
   always_ff @(posedge clk) begin
