@@ -111,7 +111,7 @@ writes than required is always allowed.
 
 Releases are grouped into fence epochs. The open epoch collects releases in a
 64-bit unit mask. It closes at the end of any cycle in which it holds a release
-and fewer than ``EPOCHS`` (16) epochs are in flight. On closing, one marker per
+and fewer than ``EPOCHS`` (8) epochs are in flight. On closing, one marker per
 channel is queued behind every write accepted to that channel so far. When all
 four channels have returned the marker of the oldest epoch in flight, that epoch
 retires: ``ack_valid`` is high for one cycle with ``ack_units`` set to its mask.
@@ -123,8 +123,10 @@ the open epoch is held: the second release stays in the release input register
 with ``rel_ready`` low until the open epoch closes, and then joins the next
 epoch. Releases of different units in one epoch are acknowledged in one word.
 
-With 16 epochs in flight and a marker round trip of 128 ns, one release
-retires every 8 ns. ``rel_ready`` is low while the fclk domain is in reset,
+Up to ``EPOCHS`` epochs are in flight. With a marker round trip of 128 ns one
+epoch retires every 128 ns / ``EPOCHS`` (16 ns at 8), and every release that
+arrives meanwhile joins the open epoch, so releases of different units are
+still accepted at one per cycle. ``rel_ready`` is low while the fclk domain is in reset,
 while a release is held, and for the cycle before the fclk root gate closes.
 Otherwise a release is always accepted: while the epoch table is full it joins
 the open epoch, which stays open.
@@ -199,7 +201,7 @@ Registers
    * - 0x00C
      - ``EPOCHS``
      - RO
-     - 16
+     - 8
      - The number of epochs that can be in flight.
    * - 0x010
      - ``WRITES``

@@ -2,7 +2,7 @@
 package wfm_pkg;
 
   // sizing
-  localparam int EPOCHS = 16;
+  localparam int EPOCHS = 8;
   localparam int EPOCH_W = 5;
   localparam int CHANNELS = 4;
   localparam int UNITS = 64;
