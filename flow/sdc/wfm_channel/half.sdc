@@ -1,0 +1,9 @@
+# Channel partition, half rate
+set wfm_mode half
+
+# The flow reads a copy of this file, so it finds the shared part from WFM_ROOT.
+if {[info exists ::env(WFM_ROOT)]} {
+  source $::env(WFM_ROOT)/flow/sdc/wfm_channel/constraints.tcl
+} else {
+  source [file join [file dirname [file normalize [info script]]] constraints.tcl]
+}

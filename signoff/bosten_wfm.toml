@@ -1,0 +1,109 @@
+# bosten_wfm: the write-fence merger top level, with four wfm_channel partitions
+include = "signoff/bosten_wfm.limits.toml"
+design = "design.json"
+
+# Each channel's two PHY rates come from one PLL and keep a fixed 2:1 phase.
+related_clocks = [["lclk_hi0", "lclk_lo0"], ["lclk_hi1", "lclk_lo1"], ["lclk_hi2", "lclk_lo2"], ["lclk_hi3", "lclk_lo3"]]
+
+# Where the flow leaves each level's results. Give -D top=... or -D chan=...
+# for a build elsewhere.
+[vars]
+top = "build/flow/bosten_wfm/results/asap7/bosten_wfm/base"
+chan = "build/flow/wfm_channel/results/asap7/wfm_channel/base"
+
+[files]
+synth = "$top/1_2_yosys.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
+
+# modes
+[[mode]]
+name = "full"
+sdc = ["flow/sdc/bosten_wfm/full.sdc"]
+
+[[mode]]
+name = "half"
+sdc = ["flow/sdc/bosten_wfm/half.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/bosten_wfm/shift.sdc"]
+
+# pool storage
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# crossing FIFO storage inside each partition
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# the hardened partition, from its own build
+[[macro]]
+name = "wfm_channel"
+lef = "$chan/wfm_channel.lef"
+gds = "$chan/6_final.gds"
+lib = { slow = "$chan/wfm_channel_slow.lib", typical = "$chan/wfm_channel_typical.lib", fast = "$chan/wfm_channel_fast.lib" }
+
+# scan_out outside shift, nominal only, since the constraints cut its paths
+[[timing.port]]
+name = "scan_out*"
+modes = ["full", "half"]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# every other pin is timed against scan_clk in shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# clocks, resets and test pins
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# resets at the top
+[[crossing]]
+scheme = "reset"
+from = ["fclk_rst_n"]
+to = ["u_clk_ctrl.u_rst_sync_*"]
+reason = "released by a reset synchronizer on each fclk branch"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lclk_rst_n*"]
+to = ["u_clk_ctrl.u_sync_lclk_rst.meta_q"]
+reason = "clock control watches each link reset in fclk, so that the root gate opens for a channel reset while the block sleeps"
+
+[[crossing]]
+scheme = "other"
+from = ["fclk_rst_n", "lclk_rst_n*"]
+to = ["u_chan*.fclk_rst_n", "u_chan*.lclk_rst_n"]
+reason = "each partition releases both resets through its own reset synchronizers, which the partition's own sign-off checks"
+
+[[crossing]]
+scheme = "other"
+from = ["fclk_rst_n"]
+to = ["u_regs.*"]
+reason = "the AHB slave samples HRESETn itself so that it takes no address phase while the port is low. AHB releases HRESETn on an HCLK edge, and the path is held to 900 ps."
+
+# scan outputs of the partitions
+[[crossing]]
+scheme = "other"
+from = ["u_chan*.scan_out"]
+to = ["scan_out"]
+reason = "scan_out is read only in shift, so the functional modes leave it untimed"
+
+# scan is stitched after floorplan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow adds the scan flops and stitches the chains after synthesis"

@@ -1,0 +1,161 @@
+# wfm_channel: the channel partition, hardened once and placed four times
+include = "signoff/wfm_channel.limits.toml"
+design = "designs/wfm_channel.json"
+
+# The PHY's two rates come from one PLL and keep a fixed 2:1 phase.
+related_clocks = [["lclk_hi", "lclk_lo"]]
+
+# Where the flow leaves the partition's results. Give -D results=... for a
+# build elsewhere.
+[vars]
+results = "build/flow/wfm_channel/results/asap7/wfm_channel/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# modes
+[[mode]]
+name = "full"
+sdc = ["flow/sdc/wfm_channel/full.sdc"]
+
+[[mode]]
+name = "half"
+sdc = ["flow/sdc/wfm_channel/half.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/wfm_channel/shift.sdc"]
+
+# crossing FIFO storage
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+# port budgets, derived from the top's timing in the constraints
+[[timing.port]]
+name = "in_*"
+modes = ["full", "half"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.60]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "reg_*"
+modes = ["full", "half"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.60]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "lclk_wake"
+modes = ["full", "half"]
+input_ns = [0.0, 0.50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "mk_*"
+modes = ["full", "half"]
+output_ns = [0.0, 0.60]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "chan_busy"
+modes = ["full", "half"]
+output_ns = [0.0, 0.60]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "phy_tx_*"
+modes = ["full"]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "phy_rx_*"
+modes = ["full"]
+input_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "phy_tx_*"
+modes = ["half"]
+output_ns = [0.0, 0.80]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "phy_rx_*"
+modes = ["half"]
+input_ns = [0.0, 0.80]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# scan_out outside shift, nominal only, since the constraints cut its paths
+[[timing.port]]
+name = "scan_out*"
+modes = ["full", "half"]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# every other pin is timed against scan_clk in shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# clocks, resets and test pins
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# crossings between fclk and the PHY clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_xfifo.wr_gray_q", "u_xfifo.rd_gray_q", "u_marker_count.acked*_q"]
+reason = "Gray-coded FIFO pointers and marker acked count, which move one step at a time. Synthesis shares the acked count's top bit with the binary count."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["wake_q", "link_busy_q", "u_chan_regs.rate_half_q", "u_chan_reset.xf_rst_q", "u_chan_reset.xreset_ack_q", "u_chan_reset.link_lost_q", "u_chan_reset.echo_wait_q", "u_chan_reset.gen_q", "u_lclk_mux.phy_tx_half_q"]
+reason = "single-bit requests, acknowledges and status levels, each held until the other side has seen it"
+
+[[crossing]]
+scheme = "reset"
+from = ["fclk_rst_n", "lclk_rst_n"]
+modes = ["full", "half"]
+reason = "both resets assert at once and are released by a reset synchronizer in every clock that they reach"
+
+# scan is stitched after floorplan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow adds the scan flops and stitches the chains after synthesis"
