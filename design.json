@@ -125,6 +125,7 @@
       "+test=rate_switch",
       "+test=reset_fclk",
       "+test=reset_lclk",
+      "+test=reset_cold",
       "+test=idle"
     ]
   },

@@ -58,6 +58,7 @@
     "top": "wfm_tb",
     "instance": "dut.u_chan0",
     "files": [
+      "rtl/models/fakeregfile_128x64.sv",
       "rtl/top/bosten_wfm.sv",
       "rtl/top/wfm_clk_ctrl.sv",
       "rtl/top/wfm_dispatch.sv",
@@ -81,6 +82,7 @@
       "+test=rate_switch",
       "+test=reset_fclk",
       "+test=reset_lclk",
+      "+test=reset_cold",
       "+test=idle"
     ]
   },

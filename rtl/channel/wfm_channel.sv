@@ -71,6 +71,7 @@ module wfm_channel
   logic                 cold;
   logic                 xl_rst;
   logic                 link_reset;
+  logic                 framer_reset;
   logic                 gen;
   logic                 echo_wait;
   logic                 not_empty;
@@ -164,11 +165,14 @@ module wfm_channel
   );
 
   // flit framer
+  // A cold reset moves phy_tx_half at once, so tx_valid must fall on the same edge.
+  assign framer_reset = link_reset || cold;
+
   wfm_framer #(
     .WORD_W (WORD_W)
   ) u_framer (
     .lclk           (lclk),
-    .link_reset     (link_reset),
+    .link_reset     (framer_reset),
     .not_empty      (not_empty),
     .rd_word        (rd_word),
     .rd_en          (rd_en),

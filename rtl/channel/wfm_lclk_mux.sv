@@ -107,9 +107,11 @@ module wfm_lclk_mux (
     .q     (target_hi)
   );
 
+  // Not reset, so that a cold reset still waits for the low-rate select to
+  // be seen off before the full-rate clock is selected.
   wfm_sync u_sync_sel_lo (
     .clk   (lclk_hi),
-    .rst_n (!cold_hi),
+    .rst_n (1'b1),
     .d     (sel_lo_q),
     .q     (sel_lo_seen)
   );
@@ -172,11 +174,7 @@ module wfm_lclk_mux (
   // Each select rises only once the other is seen low in its own clock,
   // so the two gated clocks never overlap.
   always_ff @(posedge lclk_hi) begin
-    if (cold_hi) begin
-      sel_hi_q <= 1'b1;
-    end else begin
-      sel_hi_q <= !target_hi && !sel_lo_seen;
-    end
+    sel_hi_q <= !target_hi && !sel_lo_seen;
   end
 
   always_ff @(posedge lclk_lo) begin
@@ -253,10 +251,10 @@ module wfm_lclk_mux (
 
   // The selects only change while the muxed clock pauses, so the old select
   // is sampled on the last old edge and the new one on the first new edge.
+  // A cold reset clears the target, so the rate output follows the selects
+  // back to full rate like a switch, on the first edge of lclk_hi.
   always_ff @(posedge lclk) begin
-    if (cold) begin
-      phy_tx_half_q <= 1'b0;
-    end else if (rate_target_q) begin
+    if (rate_target_q) begin
       phy_tx_half_q <= sel_lo_q;
     end else begin
       phy_tx_half_q <= !sel_hi_q;
