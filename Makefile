@@ -5,7 +5,7 @@ SHELL := /bin/bash
 BUILD := build
 SIGNOFF ?= signoff
 
-.PHONY: help lint model bench early ci signoff
+.PHONY: help lint model bench early ci signoff ci-function-top ci-function-chan ci-early-chan ci-early-top
 
 help:
 	@echo "make lint     lint the RTL with Verilator"
@@ -26,5 +26,24 @@ model:
 # function checks
 bench:
 	$(SIGNOFF) run signoff/bosten_wfm.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# CI
+CHAN_GP_ODB := $(BUILD)/flow/wfm_channel/results/asap7/wfm_channel/base/3_3_place_gp.odb
+TOP_SYNTH_V := $(BUILD)/flow/bosten_wfm/results/asap7/bosten_wfm/base/1_2_yosys.v
+
+ci:
+	bash scripts/ci_steps.sh
+
+ci-function-top:
+	$(SIGNOFF) run signoff/bosten_wfm.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci-function-top
+
+ci-function-chan:
+	$(SIGNOFF) run signoff/wfm_channel.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci-function-chan
+
+ci-early-chan:
+	$(SIGNOFF) run signoff/wfm_channel.toml --early $(CHAN_GP_ODB) -j 4 --out $(BUILD)/signoff/ci-early-chan
+
+ci-early-top:
+	$(SIGNOFF) run signoff/bosten_wfm.toml --early $(TOP_SYNTH_V) -j 4 --out $(BUILD)/signoff/ci-early-top
 
 -include flow/flow.mk

@@ -1,0 +1,66 @@
+# Top level flow settings
+export WFM_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))../..)
+export DESIGN_NAME = bosten_wfm
+export DESIGN_NICKNAME = bosten_wfm
+export PLATFORM = asap7
+
+# Sources and constraints
+# The partition enters as its placed abstract (LEF and one Liberty view per
+# corner), written by the partition's flow into CHAN_RESULTS. Its RTL and its
+# own SRAM wrapper stay out of the top's sources, and synthesis takes the
+# Liberty view as a black box.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(WFM_ROOT)/rtl/wfm_pkg.sv \
+  $(filter-out %/wfm_sram_2c_64x64.sv,$(sort $(wildcard $(WFM_ROOT)/rtl/lib/*.sv))) \
+  $(sort $(wildcard $(WFM_ROOT)/rtl/top/*.sv))
+export SDC_FILE ?= $(WFM_ROOT)/flow/sdc/bosten_wfm/full.sdc
+export CHAN_RESULTS ?= $(WORK_HOME)/../wfm_channel/results/asap7/wfm_channel/base
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(CHAN_RESULTS)/wfm_channel.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(CHAN_RESULTS)/wfm_channel_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis at the slow corner, LVT first so that flops and clock cells are LVT
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_SCRIPT = $(WFM_ROOT)/flow/common/synth.tcl
+export WFM_ICG_CELL = ICGx1_ASAP7_75t_L
+
+# Timing corners for repair, each with the partition's view of that corner
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+  $(CHAN_RESULTS)/wfm_channel_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+  $(CHAN_RESULTS)/wfm_channel_fast.lib
+
+# Outline from the partition's size and the top's synthesized area at 54%
+export WFM_UTILIZATION = 0.54
+export WFM_CORE_MARGIN = 1.08
+export WFM_PARTITION_GAP = 3.024
+export WFM_SIZE_FILE = $(WORK_HOME)/size.mk
+-include $(WFM_SIZE_FILE)
+
+# Floorplan: scan swap, macros, pin sides, grid
+export POST_FLOORPLAN_TCL = $(WFM_ROOT)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(WFM_ROOT)/flow/bosten_wfm/macros.tcl
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+export POST_MACRO_PLACE_TCL = $(WFM_ROOT)/flow/bosten_wfm/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M3 M5
+export PDN_TCL = $(WFM_ROOT)/flow/bosten_wfm/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement, with scan chains stitched by location after the first pass
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(WFM_ROOT)/flow/common/scan_stitch.tcl
+export WFM_SCAN_CHAINS = 8
+export POST_GLOBAL_PLACE_TCL = $(WFM_ROOT)/flow/common/connect.tcl
+export PRE_RESIZE_TCL = $(WFM_ROOT)/flow/common/scan_enable.tcl
+export POST_DETAIL_PLACE_TCL = $(WFM_ROOT)/flow/common/connect.tcl

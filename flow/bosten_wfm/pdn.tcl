@@ -1,0 +1,32 @@
+# Top power grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2, M5 straps over the top's own rows, M6 and M7 over the
+# whole die with the top's supply pins on M7
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0 \
+  -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 12.0 -offset 3.0 \
+  -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen puts V6 cuts 34 nm apart, and the rules want 45 nm
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+
+# Partitions joined from M6 onto their M5 straps
+define_pdn_grid -name partition -macro -cells wfm_channel -voltage_domains CORE \
+  -halo {0 0 0 0}
+add_pdn_connect -grid partition -layers {M5 M6}
+
+# Pool macros take the M5 straps on their M4 supply pins
+define_pdn_grid -name pool -macro -cells fakeregfile_128x64 -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid pool -layers {M4 M5}

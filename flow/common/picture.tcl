@@ -1,0 +1,6 @@
+# Placed layout picture
+# save_image renders without a display when QT_QPA_PLATFORM is offscreen.
+read_db $::env(RESULTS_DIR)/3_place.odb
+set picture $::env(WORK_HOME)/$::env(DESIGN_NAME)_placed.png
+save_image -width 1600 $picture
+puts "picture: $picture"

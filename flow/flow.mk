@@ -1,0 +1,123 @@
+# Physical flow targets, included by the root Makefile
+
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME must point at the OpenROAD-flow-scripts flow folder)
+endif
+
+FLOW_BUILD ?= $(CURDIR)/$(or $(BUILD),build)/flow
+CHAN_WORK ?= $(FLOW_BUILD)/wfm_channel
+TOP_WORK ?= $(FLOW_BUILD)/bosten_wfm
+
+# Threads: CI runs take 4, full runs 8
+CI_CORES := 4
+RUN_CORES := 8
+CORES ?= $(RUN_CORES)
+
+# Constraints from flow/sdc
+CHAN_SDC ?= $(CURDIR)/flow/sdc/wfm_channel/full.sdc
+CHAN_VIEW_SDC ?= $(CURDIR)/flow/sdc/wfm_channel/view.sdc
+
+# The top is placed with the partition's abstract of this stage
+CHAN_ABSTRACT_SOURCE ?= 3_place
+TOP_SDC ?= $(CURDIR)/flow/sdc/bosten_wfm/full.sdc
+
+include $(CURDIR)/flow/common/cells.mk
+
+STAGE := $(CURDIR)/flow/common/stage.sh
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  NUM_CORES=$(CORES) DONT_USE_CELLS='$(WFM_DONT_USE)'
+
+CHAN_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/wfm_channel/config.mk \
+  WORK_HOME=$(CHAN_WORK) SDC_FILE=$(CHAN_SDC)
+CHAN_RESULTS = $(CHAN_WORK)/results/asap7/wfm_channel/base
+
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/bosten_wfm/config.mk \
+  WORK_HOME=$(TOP_WORK) SDC_FILE=$(TOP_SDC) CHAN_RESULTS=$(CHAN_RESULTS)
+TOP_RESULTS = $(TOP_WORK)/results/asap7/bosten_wfm/base
+
+CHAN_RTL = $(CURDIR)/rtl/wfm_pkg.sv $(sort $(wildcard $(CURDIR)/rtl/lib/*.sv $(CURDIR)/rtl/channel/*.sv))
+TOP_RTL = $(CHAN_RTL) $(sort $(wildcard $(CURDIR)/rtl/top/*.sv))
+SYNTH_SCRIPTS = $(addprefix $(CURDIR)/flow/common/,cells.mk stage.sh synth.tcl size.tcl scan.tcl)
+FLOORPLAN_SCRIPTS = $(addprefix $(CURDIR)/flow/common/,floorplan.tcl scan.tcl scan_swap.tcl)
+PLACE_SCRIPTS = $(addprefix $(CURDIR)/flow/common/,scan.tcl scan_stitch.tcl connect.tcl scan_enable.tcl)
+PLACE_REPORTS = $(addprefix $(CURDIR)/flow/common/,picture.tcl place_report.tcl)
+
+.PHONY: chan-synth chan-floorplan chan-gp chan-place chan-abstract chan-ci \
+  top-synth top-floorplan top-place check-floorplan-chan check-floorplan-top
+
+# Partition stages
+chan-synth:
+	@mkdir -p $(CHAN_WORK)
+	$(STAGE) $(CHAN_WORK)/synth.stamp $(CHAN_RESULTS)/1_synth.odb \
+	  $(CHAN_RTL) $(SYNTH_SCRIPTS) $(CURDIR)/flow/wfm_channel/config.mk $(CHAN_SDC) \
+	  $(wildcard $(CURDIR)/flow/sdc/wfm_channel/*) -- \
+	  bash -c "$(CHAN_ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+	    $(CHAN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/size.tcl RUN_LOG_NAME_STEM=1_size"
+
+chan-floorplan: chan-synth
+	$(STAGE) $(CHAN_WORK)/floorplan.stamp $(CHAN_RESULTS)/2_floorplan.odb \
+	  $(CHAN_WORK)/synth.stamp $(FLOORPLAN_SCRIPTS) $(addprefix $(CURDIR)/flow/wfm_channel/,config.mk macros.tcl pins.tcl pdn.tcl) -- \
+	  $(CHAN_ORFS) do-floorplan
+
+chan-gp: chan-floorplan
+	$(STAGE) $(CHAN_WORK)/gp.stamp $(CHAN_RESULTS)/3_3_place_gp.odb \
+	  $(CHAN_WORK)/floorplan.stamp $(PLACE_SCRIPTS) -- \
+	  $(CHAN_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+chan-place: chan-gp
+	$(STAGE) $(CHAN_WORK)/place.stamp $(CHAN_RESULTS)/3_place.odb \
+	  $(CHAN_WORK)/gp.stamp $(PLACE_SCRIPTS) $(PLACE_REPORTS) -- \
+	  bash -c "$(CHAN_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+	    env QT_QPA_PLATFORM=offscreen $(CHAN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=3_picture && \
+	    $(CHAN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/place_report.tcl RUN_LOG_NAME_STEM=3_figures"
+
+# Write each timing view in a session of its own
+chan-abstract: chan-place
+	$(STAGE) $(CHAN_WORK)/abstract.stamp $(CHAN_RESULTS)/wfm_channel.lef \
+	  $(CHAN_WORK)/place.stamp $(CURDIR)/flow/wfm_channel/abstract.tcl \
+	  $(wildcard $(CURDIR)/flow/sdc/wfm_channel/*) -- \
+	  bash -c "$(CHAN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/wfm_channel/abstract.tcl \
+	      RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow WFM_VIEW_SDC=$(CHAN_VIEW_SDC) \
+	      ABSTRACT_SOURCE=$(CHAN_ABSTRACT_SOURCE) && \
+	    $(CHAN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/wfm_channel/abstract.tcl \
+	      RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast WFM_VIEW_SDC=$(CHAN_VIEW_SDC) \
+	      ABSTRACT_SOURCE=$(CHAN_ABSTRACT_SOURCE)"
+
+# CI: synthesis, floorplan and global placement of the partition, then the
+# constraint, macro and supply gate and the floorplan rules
+chan-ci: CORES = $(CI_CORES)
+chan-ci: chan-gp
+	$(CHAN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/ci_check.tcl RUN_LOG_NAME_STEM=ci_check \
+	  WFM_CHECK_STAGE=3_3_place_gp
+	$(CHAN_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_gp WFM_CHECK_STAGE=3_3_place_gp
+
+check-floorplan-chan: chan-place
+	$(CHAN_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan WFM_CHECK_STAGE=3_place
+
+# Top stages, placed with the partition's abstract
+top-synth: chan-abstract
+	@mkdir -p $(TOP_WORK)
+	$(STAGE) $(TOP_WORK)/synth.stamp $(TOP_RESULTS)/1_synth.odb \
+	  $(TOP_RTL) $(SYNTH_SCRIPTS) $(CURDIR)/flow/bosten_wfm/config.mk $(TOP_SDC) \
+	  $(wildcard $(CURDIR)/flow/sdc/bosten_wfm/*) \
+	  $(CHAN_WORK)/abstract.stamp -- \
+	  bash -c "$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/size.tcl RUN_LOG_NAME_STEM=1_size"
+
+top-floorplan: top-synth
+	$(STAGE) $(TOP_WORK)/floorplan.stamp $(TOP_RESULTS)/2_floorplan.odb \
+	  $(TOP_WORK)/synth.stamp $(FLOORPLAN_SCRIPTS) $(addprefix $(CURDIR)/flow/bosten_wfm/,config.mk macros.tcl pins.tcl pdn.tcl) -- \
+	  $(TOP_ORFS) do-floorplan
+
+top-place: top-floorplan
+	$(STAGE) $(TOP_WORK)/place.stamp $(TOP_RESULTS)/3_place.odb \
+	  $(TOP_WORK)/floorplan.stamp $(PLACE_SCRIPTS) $(PLACE_REPORTS) -- \
+	  bash -c "$(TOP_ORFS) do-place && \
+	    env QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=3_picture && \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/place_report.tcl RUN_LOG_NAME_STEM=3_figures"
+
+check-floorplan-top: top-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan WFM_CHECK_STAGE=3_place
