@@ -121,3 +121,14 @@ top-place: top-floorplan
 check-floorplan-top: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan WFM_CHECK_STAGE=3_place
+
+# Placed timing in every mode, one session a mode
+MODES := full half shift
+
+chan-modes: chan-place
+	$(foreach mode,$(MODES),$(CHAN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/mode_timing.tcl \
+	  RUN_LOG_NAME_STEM=3_timing_$(mode) WFM_MODE=$(mode) WFM_MODE_SDC=$(CURDIR)/flow/sdc/wfm_channel/$(mode).sdc &&) true
+
+top-modes: top-place
+	$(foreach mode,$(MODES),$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/mode_timing.tcl \
+	  RUN_LOG_NAME_STEM=3_timing_$(mode) WFM_MODE=$(mode) WFM_MODE_SDC=$(CURDIR)/flow/sdc/bosten_wfm/$(mode).sdc &&) true
