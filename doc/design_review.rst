@@ -4,8 +4,9 @@ Bosten-WFM design review
 The plan was reviewed against the requirements before design work started.
 Each finding (R1 to R10) was shown with a concrete failing case, and the plan
 was changed for all but R10, which stands as a note to check. Rows C1 to C6
-are protocol cases found while the interface was settled, and the outcome named
-in each row is the one that *Bosten-WFM interface* specifies.
+are cases from a second review of the plan, each settled when the interface was
+written, and the outcome named in each row is the one that *Bosten-WFM
+interface* specifies.
 
 The last column names the testbench run (``+test=...``), protocol model or flow
 check that covers the case. It does not say that the run passes, which the run
@@ -44,12 +45,12 @@ table records. Open means that nothing covers the case yet.
      - high
      - Synchronous reset behind idle root gates. At power-up the gate enable was 0 or X, so the free list, epoch table, ``wr_ready`` and ``rel_ready`` left reset unknown. A link reset of an idle channel left the write side at 37 and the read side at 0, so 37 old flits went out again. A write offered while asleep with ``wr_ready`` high was lost.
      - Each gate enable resets to on and stays on while its own domain or the paired side is in reset, and for the synchronizer depth after. Readies fall for a cycle before a gate closes and rise only once it runs.
-     - ``+test=idle``. Four-state run from power-up: open
+     - ``+test=idle``, ``+test=reset_cold``. Four-state run from power-up: open
    * - R6
      - medium
      - Top area at 0.13 um2 a cell. The flops that the plan named (free list 2,048, repeaters 1,344, epoch masks 1,024, about 5,500 in all) already took 2,000 of the 2,210 um2 given to all 17,000 cells, and the strip would have sat at 69% before CTS.
      - Areas from the register inventory, flops at 0.3645 um2 and other cells at 0.09 um2 (*Bosten-WFM plan*, *Sizes*). The free list may become a bitmap if the strip is short.
-     - Open: first synthesis area against the outline, utilization check in CI
+     - First synthesis and placement of both levels (runs, *First placement of both levels*): 22,307 top cells at 3,646 um2, strip at 54.7%. Utilization held by the floorplan check in CI
    * - R7
      - medium
      - Insertion caps at SS with RVT clock cells. For lclk, gate 48 + mux 70 + test mux 70 + tree 226 = 414 of 420 ps. For ``fclk``, 594 of 600 ps. One more buffer broke both.

@@ -38,8 +38,9 @@ times.
 
 Every crossing between clocks lies inside the partition. Each partition pin is
 therefore synchronous to ``fclk`` (the side facing the top), to its own lclk
-(the PHY side), or is a clock, reset or scan pin. ``EPOCHS`` (16, accepted
-range 8 to 24) is the sizing parameter, and changing it changes the top only.
+(the PHY side), or is a clock, reset or scan pin. ``EPOCHS`` (planned at 16, accepted
+range 8 to 24, set to 8 from the first synthesis) is the sizing parameter, and
+changing it changes the top only.
 
 Data flow
 ---------
@@ -379,19 +380,29 @@ areas at 54%.
      - Outline at 54%
      - Run
    * - ``wfm_channel``
-     - to be measured
-     - to be measured
-     - to be measured
+     - 7,865
+     - 1,901
+     - 1,293
      - 1,405
-     - to be measured
-     - first synthesis
+     - core 40.8 x 122.6 um, die 43.0 x 124.7 um
+     - first placement, both levels
    * - ``bosten_wfm``
-     - to be measured
-     - to be measured
-     - to be measured
+     - 22,307
+     - 6,068
+     - 3,646
      - 3,371
-     - to be measured
-     - first synthesis
+     - die 183.2 x 192.5 um with the four partitions
+     - first placement, both levels
+
+Cells are those of the flow's synthesis at the slow corner, before scan
+replacement. Cell area counts every flop that scan replaces at the size of
+``SDFHx1``. The partition came out at a third of its 21,000-cell estimate, and
+the top at 22,307 cells against 17,000 with ``EPOCHS`` set to 8, the value
+nearest the estimate. Neither was padded or cut, so these measured counts
+replace the planned sizes: about 7,900 cells for the partition, 22,300 for the
+top, and about 53,800 synthesized cells for the whole design (59,300 placed).
+The top's excess is mainly the 256 x 8 free-list FIFO in flops and the four
+336-bit repeater registers.
 
 Latency and throughput
 ----------------------
@@ -485,9 +496,11 @@ The 1.84 ns left covers a repeater on ``mk_return`` if placement needs one, and
 a lag of one step when two markers of a channel are acked in one ack word.
 
 With ``EPOCHS`` epochs in flight, one release retires every 128 / ``EPOCHS``
-ns, which is 8 ns (8.48 ``fclk`` cycles) at 16. At half rate the loop grows to
-about 24.49 + 100 + 13.66 = 138.2 ns, or 8.6 ns per release. That figure is
-reported and not held to the goal.
+ns: 8 ns (8.48 ``fclk`` cycles) at 16 and 16 ns at 8, the value in use.
+Releases of other units that arrive meanwhile join the open epoch, so the
+release port still takes one release per cycle. At half rate the loop grows to
+about 24.49 + 100 + 13.66 = 138.2 ns. That figure is reported and not held to
+the goal.
 
 Link load
 ~~~~~~~~~

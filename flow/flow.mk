@@ -81,6 +81,9 @@ chan-abstract: chan-place
 	      ABSTRACT_SOURCE=$(CHAN_ABSTRACT_SOURCE) && \
 	    $(CHAN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/wfm_channel/abstract.tcl \
 	      RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast WFM_VIEW_SDC=$(CHAN_VIEW_SDC) \
+	      ABSTRACT_SOURCE=$(CHAN_ABSTRACT_SOURCE) && \
+	    $(CHAN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/wfm_channel/abstract.tcl \
+	      RUN_LOG_NAME_STEM=abstract_typical CORNERS=typical WFM_VIEW_SDC=$(CHAN_VIEW_SDC) \
 	      ABSTRACT_SOURCE=$(CHAN_ABSTRACT_SOURCE)"
 
 # CI: synthesis, floorplan and global placement of the partition, then the

@@ -28,6 +28,7 @@ export WFM_ICG_CELL = ICGx1_ASAP7_75t_L
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Outline from the synthesized area at 54% utilization, written by size.tcl
 export WFM_UTILIZATION = 0.54

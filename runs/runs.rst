@@ -1,0 +1,76 @@
+Runs
+====
+
+Each row is one run of the flow or of ``signoff``. Slack is in ps: WNS and TNS
+are setup at the slow corner over all clocks of the mode named, hold is the
+worst hold slack at the fast corner. Placement-stage figures use wires
+estimated from placement and ideal clocks. Overflow is that of a trial global
+route. DRC is that of the detailed router, and is empty before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - sizing
+     - ``bosten_wfm``
+     - synthesis alone, EPOCHS 8 to 24
+     -
+     -
+     -
+     -
+     -
+     - 23,363 cells at EPOCHS 8
+     - ``epochs_sizing.rst``
+   * - place-1
+     - ``wfm_channel``
+     - placement (3_place)
+     - +58.7 (full)
+     - 0
+     - -11.7
+     - 0
+     -
+     - 1,378 um2 cells, 1,405 um2 macros, 54.9%
+     - ``first_placement.rst``
+   * - place-1
+     - ``bosten_wfm``
+     - placement (3_place)
+     - +46.2 (full)
+     - 0
+     - -2.6 (full), -1,184 (shift, view artefact)
+     - 0
+     -
+     - 3,844 um2 cells, 3,371 um2 pool macros, 54.7%
+     - ``first_placement.rst``
+
+Function checks (``signoff run --only lock,design,bench,coverage,mutants``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Bench
+     - Coverage
+     - Mutants (all / control)
+     - Record
+   * - function-1
+     - ``bosten_wfm``
+     - 21 of 21 items
+     - pass
+     - 28 of 30 / 15 of 20, pass
+     - ``bench.rst``
+   * - function-1
+     - ``wfm_channel``
+     - 15 of 15 items
+     - pass
+     - 25 of 30 / pass, fails the bar of 26
+     - ``bench.rst``
