@@ -126,7 +126,8 @@
       "+test=reset_fclk",
       "+test=reset_lclk",
       "+test=reset_cold",
-      "+test=idle"
+      "+test=idle",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

@@ -818,6 +818,12 @@ module wfm_tb;
 
     // let late flits and acks settle
     wait_ns(250.0);
+
+    // the fclk root gate must close once nothing is in flight, however many markers went before
+    if (gate_enabled) begin
+      wait_asleep(1500.0);
+      $display("[%0.3f ns] asleep after the drain", $realtime);
+    end
   endtask
 
   // register values at a quiet point
@@ -938,6 +944,17 @@ module wfm_tb;
     end
   endtask
 
+  // the remote die publishes a count of its own choosing, with no new write covered
+  task automatic remote_over_ack(int channel, int count);
+    ack_item_t item;
+    remote_count[channel] = count % ACK_COUNT_MOD;
+    item.due_ns = $realtime;
+    item.word = ack_word(remote_gen[channel], remote_count[channel]);
+    item.covered = fence.covered[channel];
+    item.echo = 0;
+    remote_queue[channel].push_back(item);
+  endtask
+
   // Runs
 
   // every write to channel 0 at half rate fills its FIFO and then the pool
@@ -1008,6 +1025,9 @@ module wfm_tb;
     check_quiet_registers();
   endtask
 
+  real slow_periods_ns[5] = '{6.5, 8.5, 2.3, 7.3, 9.7};
+  real batch_periods_ns[3] = '{40.0, 23.0, 57.0};
+
   task automatic run_fences();
     real interval_full;
     real interval_half;
@@ -1040,14 +1060,39 @@ module wfm_tb;
       fail($sformatf("STATUS shows %0d epochs in flight, more than EPOCHS %0d", in_flight_half, epochs_value));
 
     // The stated clocks return at most one marker per fclk cycle. A slow fclk and a remote die that
-    // answers in batches put two or three returns of one channel into one cycle.
-    $display("[%0.3f ns] fclk slowed to 5.5 ns, remote die answers every 40 ns", $realtime);
-    remote_batch_ns = 40.0;
-    fclk_slow_ns = 5.5;
-    wait_ns(600.0);
+    // answers in batches put two or three returns of one channel into one cycle. Each step changes
+    // the fclk period, the batch spacing and the release rate, so that such groups start at every
+    // epoch index. A short remote delay fits more epochs into the phase.
+    remote_delay_ns = 20.0;
+    for (int step = 0; step < 50; step++) begin
+      fclk_slow_ns = slow_periods_ns[step % 5];
+      remote_batch_ns = batch_periods_ns[step % 3];
+      release_mode = (step % 2 == 0) ? 1 : 2;
+      release_period_ns = 4.0 + $urandom_range(40, 0);
+      next_release_ns = $realtime;
+      $display("[%0.3f ns] fclk slowed to %0.1f ns, remote die answers every %0.0f ns", $realtime,
+               fclk_slow_ns, remote_batch_ns);
+      wait_ns(200.0);
+    end
     fclk_slow_ns = 0.0;
     remote_batch_ns = 0.0;
+    remote_delay_ns = 100.0;
+    release_mode = 1;
     $display("[%0.3f ns] fclk back at %0.4f ns, %0d ack words so far", $realtime, fclk_period_ns, fence.ack_words);
+    drain(3000.0);
+
+    // An ack count above the markers sent is limited to them. Counting goes on from the new value,
+    // across the wrap of the 16-bit count.
+    for (int c = 0; c < CHANNELS; c++)
+      remote_over_ack(c, ACK_COUNT_MOD - 3);
+    $display("[%0.3f ns] remote die reports count %0d on every channel with no marker outstanding", $realtime,
+             ACK_COUNT_MOD - 3);
+    wait_ns(100.0);
+
+    // traffic again, so the count wraps
+    write_mode = 2;
+    release_mode = 1;
+    wait_ns(400.0);
     drain(3000.0);
     check_quiet_registers();
   endtask
@@ -1086,6 +1131,8 @@ module wfm_tb;
     drain(2000.0);
     check_quiet_registers();
   endtask
+
+  int phase_turns = 8;
 
   task automatic run_rate_switch();
     $display("[%0.3f ns] rate switches under traffic with markers outstanding", $realtime);
@@ -1137,6 +1184,17 @@ module wfm_tb;
       wait_rate(c, 600.0);
       wait_ns(150.0);
     end
+
+    // switches with the rate write at a new point of the lclk cycle each time
+    for (int turn = 0; turn < 2 * phase_turns; turn++) begin
+      int c;
+      c = 2 + turn % 2;
+      wait_cycles($urandom_range(7, 0));
+      set_rate(c, !chan_half[c], 1);
+      wait_rate(c, 400.0);
+      wait_ns(20.0 + $urandom_range(40, 0));
+    end
+
     for (int c = 0; c < CHANNELS; c++) begin
       ahb_expect(channel_addr(c, OFFSET_CHSTAT), {30'd0, 1'b0, chan_half[c]}, 32'h3, $sformatf("CHSTAT%0d after the switches", c));
       if (tx_half[c] != chan_half[c])
@@ -1144,7 +1202,7 @@ module wfm_tb;
     end
 
     for (int c = 0; c < CHANNELS; c++)
-      if ((c >= 2 && switches_seen[c] != 2) || (c < 2 && (switches_seen[c] < ((c == 0) ? 6 : 4) || switches_seen[c] % 2 != 0)))
+      if ((c >= 2 && switches_seen[c] != 2 + phase_turns) || (c < 2 && (switches_seen[c] < ((c == 0) ? 6 : 4) || switches_seen[c] % 2 != 0)))
         fail($sformatf("channel %0d: phy_tx_half changed %0d times", c, switches_seen[c]));
     $display("[%0.3f ns] slowest resume after a rate write %0.1f ns", $realtime, resume_max_ns);
     drain(3000.0);
@@ -1388,6 +1446,21 @@ module wfm_tb;
       wait_asleep(1500.0);
     end
 
+    // A link reset pulse that falls between two fclk edges while asleep, with nothing offered. The
+    // reset is asserted asynchronously, so it must still wake the block and end in a SYNC flit.
+    for (int c = 0; c < CHANNELS; c++) begin
+      syncs = sync_count[c];
+      @(posedge fclk);
+      #(0.15 * fclk_period_ns);
+      assert_link_reset(c);
+      #(0.5 * fclk_period_ns);
+      lclk_rst_n[c] = 1'b1;
+      $display("[%0.3f ns] lclk_rst_n%0d released within one fclk cycle", $realtime, c);
+      wait_sync(c, syncs + 1, 1000.0);
+      check_lost(c);
+      wait_asleep(1500.0);
+    end
+
     // a link reset as the first flit of a pair leaves, so the framer still holds the second write
     begin
       syncs = sync_count[2];
@@ -1453,6 +1526,86 @@ module wfm_tb;
     check_quiet_registers();
   endtask
 
+  // Test mode: scan_clk drives every clock tree, so after a cold reset each channel sends its SYNC
+  // flit on scan_clk. The PHY model samples on lclk, so it is set aside for this part.
+  task automatic run_scan();
+    int edges_valid[CHANNELS];
+    int syncs_seen[CHANNELS];
+    $display("[%0.3f ns] test mode: cold reset with scan_clk on every clock tree", $realtime);
+    outputs_judged = 0;
+    fclk_rst_n = 1'b0;
+    lclk_rst_n = 4'b0000;
+    @(negedge scan_clk);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+
+    // shift a few cycles with the resets held, then leave shift
+    repeat (8) @(negedge scan_clk);
+    scan_en = 1'b0;
+    repeat (2) @(negedge scan_clk);
+    lclk_rst_n = 4'b1111;
+    fclk_rst_n = 1'b1;
+    $display("[%0.3f ns] resets released in test mode", $realtime);
+
+    // watch the PHY ports at each scan_clk edge
+    for (int c = 0; c < CHANNELS; c++) begin
+      edges_valid[c] = 0;
+      syncs_seen[c] = 0;
+    end
+    repeat (120) begin
+      @(posedge scan_clk);
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (tx_half[c])
+          fail($sformatf("channel %0d: phy_tx_half high in test mode after a cold reset", c));
+        if (tx_valid[c]) begin
+          edges_valid[c]++;
+          if (tx_data[c][255:254] == KIND_SYNC && tx_data[c][244:240] == 5'd0 && tx_data[c][253] == 1'b0 &&
+              tx_data[c][15:0] == crc16(tx_data[c][255:16]))
+            syncs_seen[c]++;
+          else
+            fail($sformatf("channel %0d: flit %064h in test mode is not a generation 0 SYNC", c, tx_data[c]));
+        end
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("[%0.3f ns] channel %0d: %0d scan_clk edges with phy_tx_valid high, %0d SYNC", $realtime, c,
+               edges_valid[c], syncs_seen[c]);
+      if (edges_valid[c] != 1 || syncs_seen[c] != 1)
+        fail($sformatf("channel %0d: %0d SYNC flits on scan_clk in test mode, expected exactly 1", c, syncs_seen[c]));
+    end
+
+    // back to the functional clocks under a cold reset, as at power-up
+    @(negedge scan_clk);
+    fclk_rst_n = 1'b0;
+    lclk_rst_n = 4'b0000;
+    @(negedge scan_clk);
+    test_mode = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      gens.cold_reset(c);
+      remote_clear(c);
+      lost_known[c] = 1;
+      syncs_expected[c] = sync_count[c] + 1;
+    end
+    wait_ns(25.0);
+    @(negedge fclk);
+    outputs_judged = 1;
+    lclk_rst_n = 4'b1111;
+    release_fabric_reset();
+    $display("[%0.3f ns] test mode left under a cold reset", $realtime);
+    for (int c = 0; c < CHANNELS; c++)
+      wait_sync(c, syncs_expected[c], 1000.0);
+
+    // the block then works as usual
+    write_mode = 2;
+    write_percent = 50;
+    release_mode = 2;
+    release_period_ns = 8.0;
+    next_release_ns = $realtime;
+    wait_ns(400.0);
+    drain(3000.0);
+    check_quiet_registers();
+  endtask
+
   // Main sequence
 
   initial begin : main
@@ -1475,7 +1628,7 @@ module wfm_tb;
     init_models();
     model_self_test();
 
-    run_limit_ns = 15000.0;
+    run_limit_ns = 25000.0;
     fork
       begin
         #(run_limit_ns);
@@ -1497,6 +1650,7 @@ module wfm_tb;
       "reset_lclk": run_reset_lclk();
       "reset_cold": run_reset_cold();
       "idle": run_idle();
+      "scan": run_scan();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

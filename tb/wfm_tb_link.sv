@@ -214,12 +214,14 @@ module wfm_tb_link #(
   // hand ack words to the PHY half way through an lclk_hi cycle, clear of every rising edge
   initial begin : remote_ack
     real published_ns;
+    real batch_gap_ns;
     real stray_ns;
     int stray_edges;
     logic [31:0] latest;
     rx_ack = '0;
     rx_valid = 1'b0;
     published_ns = -100.0;
+    batch_gap_ns = 0.0;
     stray_ns = 0.0;
     stray_edges = 0;
     latest = '0;
@@ -240,10 +242,14 @@ module wfm_tb_link #(
         stray_edges = 2;
         continue;
       end
-      if (remote_batch_ns > 0.0 && $realtime < published_ns + remote_batch_ns)
+      if (remote_batch_ns > 0.0 && $realtime < published_ns + batch_gap_ns)
         continue;
-      if (remote_queue[CHANNEL].size() != 0 && remote_queue[CHANNEL][0].due_ns <= $realtime)
+      // vary the batch spacing, so batches hold different numbers of markers
+      if (remote_queue[CHANNEL].size() != 0 && remote_queue[CHANNEL][0].due_ns <= $realtime) begin
         published_ns = $realtime;
+        if (remote_batch_ns > 0.0)
+          batch_gap_ns = remote_batch_ns * $urandom_range(170, 30) / 100.0;
+      end
       while (remote_queue[CHANNEL].size() != 0 && remote_queue[CHANNEL][0].due_ns <= $realtime) begin
         ack_item_t item;
         item = remote_queue[CHANNEL].pop_front();
