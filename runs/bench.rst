@@ -55,50 +55,63 @@ normal select handover, and all runs pass.
 Mutants
 -------
 
-At the top 28 of 30 mutants over all modules and 15 of 20 in control logic are
-caught, which meets both bars. At the partition 25 of 30 are caught against a
-bar of 26, so the partition's mutants check fails and stays open. Survivors,
-each of which needs a better test:
+The first function run caught 28 of 30 mutants over all modules and 15 of 20
+in control logic at the top, and 25 of 30 (against a bar of 26) and 17 of 20 at
+the partition. The bench then got checks aimed at the survivors, each taken
+from the specification: the block must sleep after every drain, an
+asynchronous link-reset pulse while asleep must still give SYNC and its echo,
+two and three marker returns in one cycle are driven at every epoch index, an
+ack count above the markers sent must be ignored across the 16-bit wrap, rate
+switches are swept over the lclk phase, and a new ``+test=scan`` run resets the
+block under ``scan_clk`` with ``test_mode`` high and expects one SYNC flit per
+channel. After them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Verdict
+   * - ``wfm_channel``
+     - 26 of 30
+     - 18 of 20
+     - passes (bars 26 and 14)
+   * - ``bosten_wfm``
+     - 29 of 30
+     - 17 of 20
+     - passes
+
+Survivors left, with the reason that no check at the ports catches them. These
+reasons come from reasoning and, where noted, a probe; none is proved.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Mutant
-     - What it changes
+     - What it changes, and why it survives
    * - partition
      - 7
-     - the lclk_lo copy of the lclk_hi select is held in reset, so the two gated clocks can overlap during a switch to half rate
+     - The lclk_lo domain stops waiting for the lclk_hi select to be seen off. The rate target reaches lclk_hi first in every run, so the selects never overlapped; a probe on both gated clocks over about 30 switches a channel saw none. Only a PHY clock skewed by cycles would show it.
    * - partition
      - 9
-     - a link reset synchronizer never reset
+     - The lclk_lo copy of the link reset is taken one edge late; everything after it is handshaked.
    * - partition
      - 10
-     - a FIFO slice's write enable stuck on (writes only the next free slot while the FIFO never fills)
+     - A FIFO slice's write enable stuck on writes only the next free slot, which the credit margin keeps empty of unread data.
    * - partition
      - 19
-     - ``chan_busy`` ignores outstanding markers
-   * - partition
-     - 25
-     - the fclk view of the link reset (``CHSTAT`` bit 3) stuck
-   * - partition
-     - 104, 106
-     - the root-gate hold counters after a link reset
-   * - partition
-     - 107
-     - bit 6 of the markers-sent count stuck at 0
-   * - top
-     - 20
-     - the scan-clock input of the lclk output gate stuck at 0 (shift only)
-   * - top
-     - 27, 106
-     - dispatch's per-channel wake term
+     - ``chan_busy`` ignores outstanding markers; the top stays awake while an epoch is in flight anyway.
+   * - partition, top
+     - 104, 106 (partition), 101, 27, 106 (top)
+     - Root gates or wake held on longer: power only, seen by the idle-power check, not by the bench.
    * - top
      - 92
-     - a marker's pending flag in dispatch
-   * - top
-     - 93, 97
-     - retire with two or three marker returns in one cycle
-   * - top
-     - 101
-     - a lclk_lo root-gate enable held in reset
+     - A pending marker moves to a later epoch's count, so it covers more writes, which the specification allows.
+
+Weak points: covering every epoch index with double and triple returns
+depends on the seed (seed 1, which signoff uses, covers all of them). The
+fences run slows ``fclk`` to as much as 9.7 ns for a while, outside the
+specified clock, to reach those return patterns; its figures come from the
+window at the specified clock.

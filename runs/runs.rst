@@ -72,5 +72,17 @@ Function checks (``signoff run --only lock,design,bench,coverage,mutants``):
      - ``wfm_channel``
      - 15 of 15 items
      - pass
-     - 25 of 30 / pass, fails the bar of 26
+     - 25 of 30 / 17 of 20, fails the bar of 26
+     - ``bench.rst``
+   * - function-2
+     - ``bosten_wfm``
+     - pass, ten runs
+     - pass
+     - 29 of 30 / 17 of 20, pass
+     - ``bench.rst``
+   * - function-2
+     - ``wfm_channel``
+     - pass, ten runs
+     - pass
+     - 26 of 30 / 18 of 20, pass
      - ``bench.rst``
