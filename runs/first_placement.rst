@@ -118,4 +118,18 @@ PARTIAL with lock, placement (taps), constrained, exceptions and sdc passing.
 The top's early run needs the partition's typical-corner view, which the first
 abstract step did not write; the abstract step now writes all three corners.
 
+The project's own checks of this stage were each seen to fail on a bad input
+before being relied on. ``scripts/check_floorplan.tcl`` failed on a copy of the
+partition's placed database with one FIFO macro turned to R0 (pin edge away
+from the channel, macro not flush, halo intrusions), on a missing
+``2_floorplan.odb``, and on pins standing in front of a macro.
+``flow/common/ci_check.tcl`` failed seven of its eight checks on a damaged
+database and SDC (an unmatched pin in the SDC, 2,913 unconstrained endpoints,
+1,313 unclocked pins, an overlapping macro, a cut VDD pin, and both supply
+grids). Its eighth check, that the SDC reads, passed there, since the damaged
+SDC still parsed. These runs were made in scratch folders and are not kept.
+
+A clean clone of the repository ran ``bash .ci/run`` with an empty ``HOME`` in
+14 minutes 21 seconds and ended ``7 passed, 0 failed``.
+
 Pictures: ``img/wfm_channel_placed.png`` and ``img/bosten_wfm_placed.png``.
