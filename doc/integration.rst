@@ -98,6 +98,12 @@ be asserted alone at any time, and the outcome of each is given in
 leave reset together through a handshake, so the clocks of both sides must run
 while a reset is released.
 
+At power-up, assert ``fclk_rst_n`` and every ``lclk_rst_n<c>`` together, with
+every clock running, for at least 8 cycles of ``lclk_lo``. Only this cold
+reset sets each channel's rate select, generation and clock gates to known
+values; a reset of one side alone keeps them. In scan shift hold the PHY clocks
+low, and in the functional modes hold ``scan_clk`` low.
+
 PHY
 ---
 

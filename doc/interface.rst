@@ -40,6 +40,13 @@ Clocks and resets
      - in
      - Scan shift clock, 100 MHz, used only with ``test_mode`` high.
 
+At power-up, assert ``fclk_rst_n`` and every ``lclk_rst_n<c>`` together, with
+all clocks running, for at least 8 cycles of ``lclk_lo``: this cold reset is
+what sets each channel's rate select, generation and clock gates to known
+values. Both PHY clocks of a channel must run while either of its resets is
+asserted. In the functional modes ``scan_clk`` is held low; in scan shift the
+PHY clocks are held low.
+
 Each PHY port of channel c is timed on the clock that the channel's rate
 selects, ``lclk_hi<c>`` at full rate and ``lclk_lo<c>`` at half rate. The PHY
 sees the selected clock at the partition's boundary.
