@@ -135,3 +135,37 @@ chan-modes: chan-place
 top-modes: top-place
 	$(foreach mode,$(MODES),$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/mode_timing.tcl \
 	  RUN_LOG_NAME_STEM=3_timing_$(mode) WFM_MODE=$(mode) WFM_MODE_SDC=$(CURDIR)/flow/sdc/bosten_wfm/$(mode).sdc &&) true
+
+# Partition clock tree, routing and final stages
+# The constraints are read again after the tree, when the flow has unset
+# SDC_FILE, so they pass as WFM_FLOW_SDC. Metrics are skipped because
+# report_checks -from never ends on inputs that gate or select a clock ahead of
+# a port budget's reference pin.
+CHAN_LATE_ORFS = $(CHAN_ORFS) WFM_FLOW_SDC=$(CHAN_SDC) SKIP_REPORT_METRICS=1
+CTS_SCRIPTS = $(CURDIR)/flow/wfm_channel/cts_prepare.tcl \
+  $(addprefix $(CURDIR)/flow/common/,cts_repair.tcl route_report.tcl)
+FINAL_REPORTS = $(addprefix $(CURDIR)/flow/common/,route_report.tcl route_picture.tcl)
+
+.PHONY: chan-cts chan-route chan-final
+
+chan-cts: chan-place
+	$(STAGE) $(CHAN_WORK)/cts.stamp $(CHAN_RESULTS)/4_cts.odb \
+	  $(CHAN_WORK)/place.stamp $(CTS_SCRIPTS) -- \
+	  bash -c "$(CHAN_LATE_ORFS) do-cts && \
+	    $(CHAN_LATE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_report.tcl \
+	      RUN_LOG_NAME_STEM=4_figures WFM_REPORT_STAGE=4_cts"
+
+chan-route: chan-cts
+	$(STAGE) $(CHAN_WORK)/route.stamp $(CHAN_RESULTS)/5_route.odb \
+	  $(CHAN_WORK)/cts.stamp -- \
+	  $(CHAN_LATE_ORFS) do-route
+
+chan-final: chan-route
+	$(STAGE) $(CHAN_WORK)/final.stamp $(CHAN_RESULTS)/6_final.gds \
+	  $(CHAN_WORK)/route.stamp $(FINAL_REPORTS) -- \
+	  bash -c "env QT_QPA_PLATFORM=offscreen $(CHAN_LATE_ORFS) do-final && \
+	    $(CHAN_LATE_ORFS) do-gds && \
+	    $(CHAN_LATE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_report.tcl \
+	      RUN_LOG_NAME_STEM=6_figures WFM_REPORT_STAGE=6_final && \
+	    env QT_QPA_PLATFORM=offscreen $(CHAN_LATE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/route_picture.tcl \
+	      RUN_LOG_NAME_STEM=6_picture"
