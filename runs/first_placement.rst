@@ -108,8 +108,11 @@ scan stitching delays and the hold buffers that are still to come. The small
 hold misses at the fast corner are left for repair after the clock tree.
 
 The top's shift-mode hold figure is not a real path. It comes from the
-partition's timing view, written from the placed partition with ideal clocks,
-which gives ``scan_clk`` to ``phy_tx_data`` an arc of -1,176 ps. That view is
+partition's timing view, written from the placed partition before its clock
+tree: the view's ``scan_clk`` pin carries a clock-tree path of 613 to 1,120 ps
+at the fast corner (the untreed scan clock through the rate mux), and with the
+top's ideal clocks the path from ``u_chan0/scan_clk`` to ``phy0_tx_data`` then
+reads -1,176 ps. That view is
 to be rewritten after the partition's clock tree, and the top's shift timing
 judged again then. It is open.
 

@@ -59,8 +59,14 @@ Open (each stands in `signoff/pending` or below):
 - Nothing is routed: clock trees, routing, GDS, views from a routed partition,
   and every layout, timing and deck check of `signoff`.
 - The top's shift-mode hold reads -1,184 ps through the partition's pre-tree
-  timing view, which gives `scan_clk` to `phy_tx_data` an arc of -1,176 ps. The
-  view is to be written again after the partition's clock tree.
+  timing view, whose `scan_clk` pin carries the untreed scan clock's path (613
+  to 1,120 ps at FF) against the top's ideal clocks. The view is to be written
+  again from the routed partition.
+- The partition's clock tree and global route are done in a first pass
+  (`runs/partition_cts_first.rst`): every slack positive with estimated wires,
+  3,163 hold buffers, the lclk gate and mux stack at about 240 ps against the
+  planned 150 ps and the FIFO macros' `rclk` up to 490 ps against the 420 ps
+  cap. Detailed routing had not finished.
 - The top's PHY port budgets count from the clock ports, since the top has no
   registers of its own on the PHY clocks; receive hold will see the
   partition's lclk insertion. To be settled with the partition's routed views.
