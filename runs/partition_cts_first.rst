@@ -1,11 +1,10 @@
-Partition clock tree, first pass
-================================
+Partition clock tree and routing, first pass
+============================================
 
 The partition was taken past placement with ``make chan-final CORES=8`` in a
-scratch work folder. The clock tree and global routing finished; detailed
-routing was still converging when this record was written, so there is no
-routed database, DRC count or extracted timing yet. All figures below rest on
-placement-estimated wires.
+scratch work folder, through clock tree, global and detailed routing, fill and
+GDS. The first tables below rest on placement-estimated wires after the tree;
+the last one is from the routed database with its extracted SPEF, in full mode.
 
 What went wrong and what was changed
 ------------------------------------
@@ -77,7 +76,45 @@ Results after the tree
 Global route finished with no overflow after 13 extra iterations (33% of the
 resources used, 52.8% on M3). Detailed routing went from 3,696 violations to
 986 and then about 574 in its first passes, mostly end-of-line keep-outs and
-shorts on M2 and spacing on M3.
+shorts on M2 and spacing on M3, and ended with none
+(``[INFO DRT-0199] Number of violations = 0``).
+
+Routed, with the extracted SPEF at each corner (``reports/wfm_channel_final_figures.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+     - Insertion at SS (registers)
+     - Spread at SS
+   * - fclk
+     - +7.1
+     - +27.3
+     - +190.4
+     - +7.4
+     - 175.9 to 218.5 ps
+     - 42.6 ps
+   * - lclk_hi
+     - +139.9
+     - +25.3
+     - +451.1
+     - +11.9
+     - 336.0 to 374.4 ps
+     - 38.4 ps
+   * - lclk_lo
+     - +694.0
+     - +39.4
+     - +828.3
+     - +16.5
+     - 339.4 to 340.3 ps (mux control only in full mode)
+     - 0.9 ps
+
+The FIFO macros' ``rclk`` pins are at 413.5 to 487.2 ps at SS. These are the
+flow's own figures; ``signoff`` has not judged this layout.
 
 Against the targets, with estimated wires: the lclk gate and mux stack takes
 about 240 ps at SS against the planned 150 ps (ICGx1 74 ps, OR3x1 55 ps), and

@@ -50,14 +50,14 @@ route. DRC is that of the detailed router, and is empty before routing.
      -
      - 3,844 um2 cells, 3,371 um2 pool macros, 54.7%
      - ``first_placement.rst``
-   * - cts-1
+   * - route-1
      - ``wfm_channel``
-     - clock tree and global route; detailed route unfinished
-     - +26.5 (full)
+     - routed, GDS (flow's figures, extracted SPEF)
+     - +7.1 (full)
      - 0
-     - +9.8
+     - +7.4
      - 0
-     - about 574 after the first passes
+     - 0
      - 3,163 hold buffers, +8% cell area
      - ``partition_cts_first.rst``
 

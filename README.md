@@ -10,8 +10,8 @@ level (`bosten_wfm`) over four copies of a hardened channel partition
 
 ![placed top level](runs/img/bosten_wfm_placed_small.png)
 
-**Status: not signed off.** Both levels are placed at full size; nothing is
-routed yet. See *What is closed and what is open* below.
+**Status: not signed off.** Both levels are placed at full size and the
+partition has been routed once; the top is not routed. See *What is closed and what is open* below.
 
 ## Targets and measured results
 
@@ -56,17 +56,20 @@ Closed:
   passing (`scripts/check_floorplan.tcl`).
 
 Open (each stands in `signoff/pending` or below):
-- Nothing is routed: clock trees, routing, GDS, views from a routed partition,
-  and every layout, timing and deck check of `signoff`.
+- The top's clock tree, routing and GDS, views from the routed partition, and
+  every layout, timing and deck check of `signoff` at both levels.
 - The top's shift-mode hold reads -1,184 ps through the partition's pre-tree
   timing view, whose `scan_clk` pin carries the untreed scan clock's path (613
   to 1,120 ps at FF) against the top's ideal clocks. The view is to be written
   again from the routed partition.
-- The partition's clock tree and global route are done in a first pass
-  (`runs/partition_cts_first.rst`): every slack positive with estimated wires,
-  3,163 hold buffers, the lclk gate and mux stack at about 240 ps against the
-  planned 150 ps and the FIFO macros' `rclk` up to 490 ps against the 420 ps
-  cap. Detailed routing had not finished.
+- The partition has been routed to GDS once, in a first pass
+  (`runs/partition_cts_first.rst`, picture `runs/img/wfm_channel_routed.png`):
+  0 router violations, and with its extracted SPEF every slack in full mode is
+  positive (fclk setup +7.1 ps at SS, hold +7.4 ps at FF), at the cost of 3,163
+  hold buffers. The lclk gate and mux stack takes about 240 ps against the
+  planned 150 ps, and the FIFO macros' `rclk` pins reach 487 ps against the
+  420 ps cap. `signoff` has not yet judged this layout, and the top has not
+  been taken past placement.
 - The top's PHY port budgets count from the clock ports, since the top has no
   registers of its own on the PHY clocks; receive hold will see the
   partition's lclk insertion. To be settled with the partition's routed views.
