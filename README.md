@@ -17,8 +17,8 @@ partition has been routed once; the top is not routed. See *What is closed and w
 
 Placement figures come from commit `856c212` (run place-1 in `runs/runs.rst`),
 bench figures from the function run on the same RTL (`runs/bench.rst`).
-Nothing here is routed, so every timing figure is from placement, with wires
-estimated and ideal clocks. SRAM-based figures rest on the fakeregfiles'
+The timing figures in this table are from placement, with wires estimated and
+ideal clocks; the partition's first routed figures are under *Open* below. SRAM-based figures rest on the fakeregfiles'
 typical-only models and are estimates.
 
 | Target (specification) | Limit | Measured | From |
