@@ -60,6 +60,16 @@ route. DRC is that of the detailed router, and is empty before routing.
      - 0
      - 3,163 hold buffers, +8% cell area
      - ``partition_cts_first.rst``
+   * - signoff-1
+     - ``wfm_channel``
+     - full sign-off run on route-1
+     - +7.1
+     - 0
+     - -60.4 (shift, scan_in)
+     - 0
+     - 0 (router), deck clean on 36 of 65 windows
+     - 1,684.6 um2 cells, 51.82 mW
+     - ``partition_signoff_first.rst``
 
 Function checks (``signoff run --only lock,design,bench,coverage,mutants``):
 

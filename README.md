@@ -68,8 +68,12 @@ Open (each stands in `signoff/pending` or below):
   positive (fclk setup +7.1 ps at SS, hold +7.4 ps at FF), at the cost of 3,163
   hold buffers. The lclk gate and mux stack takes about 240 ps against the
   planned 150 ps, and the FIFO macros' `rclk` pins reach 487 ps against the
-  420 ps cap. `signoff` has not yet judged this layout, and the top has not
-  been taken past placement.
+  420 ps cap. The first full `signoff` run on it (`runs/partition_signoff_first.rst`)
+  passes everything but structure (45 unread inputs to list), electrical and
+  slack (shift-mode paths from `scan_in` unbuffered and 60 ps short of hold),
+  crossings (three chain ends reach `scan_out`), clocks (clock slew 125 ps at
+  TT against 60 on 29 pins) and record. The top has not been taken past
+  placement.
 - The top's PHY port budgets count from the clock ports, since the top has no
   registers of its own on the PHY clocks; receive hold will see the
   partition's lclk insertion. To be settled with the partition's routed views.
