@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work started.
 Each finding (R1 to R10) was shown with a concrete failing case, and the plan
 was changed for all but R10, which stands as a note to check. Rows C1 to C6
 are cases from a second review of the plan, each settled when the interface was
-written, and the outcome named in each row is the one that *Bosten-WFM
+written, and rows M1 and M2 are faults that the protocol models found, and the outcome named in each row is the one that *Bosten-WFM
 interface* specifies.
 
 The last column names the testbench run (``+test=...``), protocol model or flow
@@ -101,3 +101,14 @@ table records. Open means that nothing covers the case yet.
      - An AHB write whose address phase was taken before a reset could complete after it, with ``hwdata`` of a later transfer.
      - While the ``fclk_rst_n`` port is low the address-phase valid bit is cleared and ``hreadyout`` is high, both registered with the raw port as a synchronous input. Outcome: a transfer pending when reset falls is dropped, and one taken in the first cycle after reset is kept with wait states.
      - ``+test=reset_fclk``
+   * - M1
+     - high
+     - A lone write that the framer has read from the FIFO, with no marker behind it, is lost when ``lclk_rst_n`` is asserted before its last flit leaves, and ``CHSTAT.LOST`` stays clear, since the FIFO is empty and no marker is outstanding. A later release then covers a write that never arrives. Found by the message model (*Protocol models*, case 1).
+     - Move the FIFO read pointer only once the flit that ends a word has left the port, so a word in the framer still counts as held and sets ``CHSTAT.LOST``. Not yet in the RTL.
+     - Open: message model passes with the fix; bench test not yet written
+   * - M2
+     - high
+     - A cold reset sets the generation to 0 while the PHY still holds an older ack word of generation 0 with count 0, which is taken as the SYNC echo; a late ack word of the old generation then acks a new epoch's marker before the remote has it. Found by the message model (*Protocol models*, case 2).
+     - Load the inverse of the generation bit that the PHY holds (``phy_rx_ack[31]``, or 0 while ``phy_rx_valid`` has never been high) at a cold reset. Not yet in the RTL.
+     - Open: message model passes with the fix; bench test not yet written
+

@@ -56,6 +56,11 @@ Closed:
   passing (`scripts/check_floorplan.tcl`).
 
 Open (each stands in `signoff/pending` or below):
+- Two protocol faults found by the Murphi message model are not yet fixed in
+  the RTL, nor tested by the bench (`doc/models.rst`, cases 1 and 2;
+  `doc/design_review.rst`, M1 and M2): a write held in the framer at a link
+  reset is lost without `CHSTAT.LOST`, and a cold reset can take a stale ack
+  word as its SYNC echo.
 - The top's clock tree, routing and GDS, views from the routed partition, and
   every layout, timing and deck check of `signoff` at both levels.
 - The top's shift-mode hold reads -1,184 ps through the partition's pre-tree
