@@ -139,7 +139,7 @@ begin
   return (head + in_flight) % EPOCHS;
 end;
 
--- Queue helpers
+-- Queue procedures
 
 procedure clear_waiters(var waiters: waiters_t);
 begin
