@@ -51,6 +51,10 @@ Closed:
   levels; mutants pass at the top.
 - Constraints for `full`, `half` and `shift` at both levels; `signoff run
   --early` ends SIGNOFF PARTIAL with nothing failed on both placed databases.
+- Murphi models of the fence protocol (`make model`, outside CI): the message
+  model and the cycle model of the retire loop pass; what they found is open
+  below.
+- CI (`bash .ci/run`) passes from a clean clone in about 15 minutes.
 - Both levels synthesized at the slow corner, scan-replaced, floorplanned,
   power-gridded and placed at full size, with the floorplan and scan rules
   passing (`scripts/check_floorplan.tcl`).
