@@ -105,9 +105,13 @@ The model checks the following.
      - A return with no marker outstanding, a marker dispatched twice, an
        ack with no release behind it and a full epoch table are errors.
    * - Deadlock
-     - Liveness property ``can drain to idle``: from every reachable state
-       a state with nothing in flight, no reset in progress and no echo
-       awaited can be reached.
+     - From every reachable state the block must reach idle (nothing in
+       flight, no reset in progress, no echo awaited) with no further write,
+       release or reset. A ghost rule can stop the inputs in any state, and
+       the inputs resume only from idle, so rumur's deadlock detection
+       fails on any state that is stuck short of idle. Every internal rule
+       moves a write, a marker or a count forward, so there is no loop that
+       avoids idle.
 
 Covers make sure that the model reaches the cases that matter: a write
 dropped by a reset, a marker flushed while on the link, a marker returned
@@ -133,10 +137,11 @@ The model leaves out:
 * a faulty link or remote (corrupted or lost flits and ack words).
 
 The model was cut to this size because the first versions did not finish
-in 5 minutes. Both channels with the full protocol, two writes per channel
-and a three-flit link passed 19 million states in 300 s without a verdict.
-Both channels with the full protocol at the sizes above passed 12.8 million
-states in 150 s, still without a verdict.
+in 5 minutes. With the full protocol on both channels, two writes per
+channel and a three-flit link, rumur had explored 19 million states after
+300 s. With the full protocol on both channels, one write per channel, a
+one-word FIFO and a one-flit link, it had explored 20.7 million states after
+250 s. Neither run reached a verdict.
 
 Retire model
 ------------
@@ -163,8 +168,11 @@ unit and only units with an accepted release, that the epoch table never
 takes a third epoch, that every return and flush sets the bit of the
 oldest marker sent (kept apart as a ghost), that no ack comes before both
 channels returned the epoch's marker, and that every state can drain to an
-idle table with no release waiting (so every accepted release gets its
-ack). It leaves out writes, the partition and ``fclk_rst_n``.
+idle table with no release waiting, so that every accepted release gets
+its ack. That last check is rumur's liveness property ``can drain to
+idle``, and a ghost rule can stop further flushes so that the path to idle
+never relies on a channel reset. The model leaves out writes, the
+partition and ``fclk_rst_n``.
 
 Results
 -------
@@ -180,14 +188,14 @@ Measured with rumur 2025.02.02, 4 threads, on the project's build machine.
      - Time
      - Result
    * - ``wfm_msg``
-     - 2,943,300
-     - 19,600,580
-     - 85 s
+     - 5,886,600
+     - 33,975,150
+     - 46 s
      - no error, all covers hit
    * - ``wfm_retire``
-     - 6,910
-     - 140,532
-     - 4 s
+     - 13,820
+     - 214,160
+     - 5 s
      - no error, all covers hit
 
 Each check was seen to fail on a copy of the model with one fault put in.
@@ -206,7 +214,9 @@ Each check was seen to fail on a copy of the model with one fault put in.
    * - Generation never flips
      - ack word counts a marker that was never sent
    * - Flits sent before the echo
-     - ack word counts a marker that was never sent
+     - deadlock (the remote's count is past 0 when the echo could be taken)
+   * - Echo never taken in generation 1
+     - deadlock
    * - No drain before the FIFO reset
      - marker count conserved
    * - No flush
@@ -219,6 +229,8 @@ Each check was seen to fail on a copy of the model with one fault put in.
      - pending count out of range (the release never gets its own ack)
    * - Retire model: close in the cycle of a retire when the table is full
      - epoch table overflow
+   * - Retire model: a lone epoch never retires (covers removed)
+     - liveness property ``can drain to idle``
 
 Two rules of the protocol are not needed by the message model: taking the
 echo only after the SYNC flit has left, and holding ``mk_return`` during
@@ -287,3 +299,7 @@ Decisions taken in the models
   into the header of the next write.
 * An ack word that counts more markers than were sent is an error in the
   model. The clamp in the partition never acts on a good link.
+* The deadlock check of the message model must not pass through a reset.
+  A first version used rumur's liveness property and passed a copy in
+  which the echo of generation 1 was never taken, because a reset always
+  led back to idle. The inputs-stop rule replaced it.

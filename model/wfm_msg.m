@@ -2,7 +2,7 @@
 
 -- Channel 0 carries the whole partition protocol. Channel IDEAL sends its
 -- pool list straight onto the link, and its marker returns as soon as the
--- remote takes it, with no FIFO, reset, generation or ack word.
+-- remote takes it, with no FIFO, lclk reset, generation or ack word.
 const
   CHANNELS: 2;
   IDEAL: 1;
@@ -118,9 +118,8 @@ var
   open_units: array [unit_t] of boolean;
   waiting: array [unit_t] of boolean;
 
-  -- Ghost: no reset starts from here on. A reset empties the block, so
-  -- the deadlock check must find its way to idle without one.
-  resets_stopped: boolean;
+  -- Ghost: no write, release or reset arrives from here on
+  inputs_stopped: boolean;
 
 -- Counter arithmetic
 
@@ -295,6 +294,24 @@ begin
     end;
   end;
   return tail();
+end;
+
+function idle(): boolean;
+begin
+  if in_flight > 0 | exists u: unit_t do waiting[u] end then
+    return false;
+  end;
+  for c: channel_t do
+    alias ch: channel[c] do
+      if ch.list.count > 0 | ch.pipe.count > 0 | ch.fifo.count > 0
+         | ch.link.count > 0 | ch.reset != RESET_NONE
+         | ch.sync_due | ch.echo_pending
+         | ch.unacked + ch.stepping + ch.crossing > 0 then
+        return false;
+      end;
+    end;
+  end;
+  return true;
 end;
 
 -- Ghost tags on every write between ingest and the remote
@@ -503,7 +520,7 @@ end;
 
 startstate "cold start"
 begin
-  resets_stopped := false;
+  inputs_stopped := false;
   for e: slot_t do
     clear_epoch(e);
   end;
@@ -559,7 +576,7 @@ end;
 -- the retire model.
 ruleset u: unit_t do
   rule "release accepted"
-    !waiting[u]
+    !inputs_stopped & !waiting[u]
   ==>
   begin
     assert !open_units[u] "unit already in the open epoch";
@@ -618,7 +635,9 @@ ruleset c: channel_t do
   -- Ingest and dispatch
 
   rule "write accepted"
-    channel_writes(c) < WRITES_MAX & channel[c].list.count < LIST_DEPTH
+    !inputs_stopped
+    & channel_writes(c) < WRITES_MAX
+    & channel[c].list.count < LIST_DEPTH
   ==>
   begin
     alias ch: channel[c] do
@@ -875,7 +894,7 @@ ruleset c: channel_t do
 
   rule "lclk reset asserted"
     c != IDEAL
-    & !resets_stopped
+    & !inputs_stopped
     & channel[c].reset = RESET_NONE
   ==>
   begin
@@ -933,7 +952,7 @@ ruleset c: channel_t do
   -- the link and their count would pass for the SYNC echo.
   rule "fclk and lclk reset together"
     c != IDEAL
-    & !resets_stopped
+    & !inputs_stopped
   ==>
   begin
     fclk_reset();
@@ -949,7 +968,7 @@ ruleset c: channel_t do
 end;
 
 rule "fclk reset alone"
-  !resets_stopped
+  !inputs_stopped
 ==>
 begin
   fclk_reset();
@@ -1010,13 +1029,6 @@ begin
   ideal_send(false, true);
 end;
 
-rule "resets stop"
-  !resets_stopped
-==>
-begin
-  resets_stopped := true;
-end;
-
 -- Checks
 
 cover "all epochs in flight" in_flight = EPOCHS;
@@ -1034,16 +1046,22 @@ invariant "FIFO credit"
     channel[c].fifo.count + channel[c].pipe.count <= FIFO_DEPTH
   end;
 
-liveness "can drain to idle"
-  in_flight = 0
-  & forall u: unit_t do !waiting[u] end
-  & forall c: channel_t do
-      channel[c].list.count = 0
-      & channel[c].pipe.count = 0
-      & channel[c].fifo.count = 0
-      & channel[c].link.count = 0
-      & channel[c].reset = RESET_NONE
-      & !channel[c].sync_due
-      & !channel[c].echo_pending
-      & channel[c].unacked + channel[c].stepping + channel[c].crossing = 0
-    end;
+-- Deadlock check. Once the inputs stop, every state must move on until
+-- the block is idle, and only then may the inputs resume. Every internal
+-- rule moves a write, marker or count forward, so there is no loop short
+-- of idle, and rumur's deadlock detection proves that idle is reachable
+-- from every state without a reset.
+
+rule "inputs stop"
+  !inputs_stopped
+==>
+begin
+  inputs_stopped := true;
+end;
+
+rule "inputs resume"
+  inputs_stopped & idle()
+==>
+begin
+  inputs_stopped := false;
+end;

@@ -47,6 +47,10 @@ var
 
   pending: array [unit_t] of pending_t;
 
+  -- Ghost: no channel reset from here on, so that the deadlock check
+  -- cannot lean on a flush
+  flushes_stopped: boolean;
+
 function tail(): slot_t;
 begin
   return (head + in_flight) % EPOCHS;
@@ -96,6 +100,7 @@ begin
     next_return[c] := 0;
   end;
   ack_valid := false;
+  flushes_stopped := false;
 end;
 
 -- Inputs of one cycle: a release offered (UNITS for none), mk_return and
@@ -114,6 +119,7 @@ ruleset release: release_t;
     & (!send_0 | queued[0] > 0)
     & (!send_1 | queued[1] > 0)
     & (release = UNITS | !held_valid)
+    & (!flushes_stopped | (!flush_0 & !flush_1))
   ==>
   var returns: array [channel_t] of return_t;
   var flush: array [channel_t] of boolean;
@@ -256,6 +262,13 @@ ruleset release: release_t;
     if close then in_flight := in_flight + 1; end;
     if retire then in_flight := in_flight - 1; end;
   end;
+end;
+
+rule "flushes stop"
+  !flushes_stopped
+==>
+begin
+  flushes_stopped := true;
 end;
 
 -- Checks
