@@ -40,7 +40,7 @@ TOP_RTL = $(CHAN_RTL) $(sort $(wildcard $(CURDIR)/rtl/top/*.sv))
 SYNTH_SCRIPTS = $(addprefix $(CURDIR)/flow/common/,cells.mk stage.sh synth.tcl size.tcl scan.tcl)
 FLOORPLAN_SCRIPTS = $(addprefix $(CURDIR)/flow/common/,floorplan.tcl scan.tcl scan_swap.tcl)
 PLACE_SCRIPTS = $(addprefix $(CURDIR)/flow/common/,scan.tcl scan_stitch.tcl connect.tcl scan_enable.tcl)
-PLACE_REPORTS = $(addprefix $(CURDIR)/flow/common/,picture.tcl place_report.tcl)
+PLACE_REPORTS = $(addprefix $(CURDIR)/flow/common/,picture.tcl place_report.tcl slack.tcl)
 
 .PHONY: chan-synth chan-floorplan chan-gp chan-place chan-abstract chan-ci \
   top-synth top-floorplan top-place check-floorplan-chan check-floorplan-top
@@ -143,8 +143,8 @@ top-modes: top-place
 # a port budget's reference pin.
 CHAN_LATE_ORFS = $(CHAN_ORFS) WFM_FLOW_SDC=$(CHAN_SDC) SKIP_REPORT_METRICS=1
 CTS_SCRIPTS = $(CURDIR)/flow/wfm_channel/cts_prepare.tcl \
-  $(addprefix $(CURDIR)/flow/common/,cts_repair.tcl route_report.tcl)
-FINAL_REPORTS = $(addprefix $(CURDIR)/flow/common/,route_report.tcl route_picture.tcl)
+  $(addprefix $(CURDIR)/flow/common/,cts_repair.tcl route_report.tcl slack.tcl)
+FINAL_REPORTS = $(addprefix $(CURDIR)/flow/common/,route_report.tcl route_picture.tcl slack.tcl)
 
 .PHONY: chan-cts chan-route chan-final
 

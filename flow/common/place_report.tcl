@@ -1,5 +1,6 @@
 # Placement figures
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] slack.tcl]
 load_design 3_place.odb 3_place.sdc
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/3_place_figures.rpt w]
@@ -33,10 +34,8 @@ estimate_parasitics -placement
 foreach scene [sta::scenes] {
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    set paths [find_timing_paths -path_group $name -path_delay max -group_path_count 1 -scenes $scene]
-    set slack [expr { [llength $paths] ? [format "%.1f" [get_property [lindex $paths 0] slack]] : "none" }]
-    set paths [find_timing_paths -path_group $name -path_delay min -group_path_count 1 -scenes $scene]
-    set hold [expr { [llength $paths] ? [format "%.1f" [get_property [lindex $paths 0] slack]] : "none" }]
+    set slack [wfm_worst_slack $scene $name max]
+    set hold [wfm_worst_slack $scene $name min]
     record [format "%-6s %-10s setup slack %8s ps, hold slack %8s ps" $scene $name $slack $hold]
   }
 }

@@ -1,5 +1,6 @@
 # Clock tree and timing figures
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] slack.tcl]
 set stage $::env(WFM_REPORT_STAGE)
 set ::clock_tree_built 1
 load_design $stage.odb $stage.sdc
@@ -56,10 +57,8 @@ foreach scene [sta::scenes] {
 foreach scene [sta::scenes] {
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    set paths [find_timing_paths -path_group $name -path_delay max -group_path_count 1 -scenes $scene]
-    set slack [expr { [llength $paths] ? [format "%.1f" [get_property [lindex $paths 0] slack]] : "none" }]
-    set paths [find_timing_paths -path_group $name -path_delay min -group_path_count 1 -scenes $scene]
-    set hold [expr { [llength $paths] ? [format "%.1f" [get_property [lindex $paths 0] slack]] : "none" }]
+    set slack [wfm_worst_slack $scene $name max]
+    set hold [wfm_worst_slack $scene $name min]
     record [format "%-6s %-9s setup slack %8s ps, hold slack %8s ps" $scene $name $slack $hold]
   }
 }
