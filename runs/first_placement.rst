@@ -135,4 +135,9 @@ SDC still parsed. These runs were made in scratch folders and are not kept.
 A clean clone of the repository ran ``bash .ci/run`` with an empty ``HOME`` in
 14 minutes 21 seconds and ended ``7 passed, 0 failed``.
 
+The partition was rebuilt from synthesis to placement at commit ``882a0af``
+(after the clock-tree settings were appended to its configuration and the
+report scripts shared their slack procedure); its placement figures and mode
+timing reports were identical to the excerpts in ``reports/``.
+
 Pictures: ``img/wfm_channel_placed.png`` and ``img/bosten_wfm_placed.png``.
