@@ -149,7 +149,7 @@ CHAN_LATE_ORFS = $(CHAN_ORFS) WFM_FLOW_SDC=$(CHAN_SDC) SKIP_REPORT_METRICS=1 \
   WFM_SHIFT_SDC=$(CURDIR)/flow/sdc/wfm_channel/shift.sdc
 TOP_LATE_ORFS = $(TOP_ORFS) WFM_FLOW_SDC=$(TOP_SDC) SKIP_REPORT_METRICS=1 \
   WFM_SHIFT_SDC=$(CURDIR)/flow/sdc/bosten_wfm/shift.sdc
-CTS_SCRIPTS = $(addprefix $(CURDIR)/flow/common/,late.mk cts_prepare.tcl cts_repair.tcl shift_hold.tcl \
+CTS_SCRIPTS = $(addprefix $(CURDIR)/flow/common/,late.mk cts_prepare.tcl cts_repair.tcl shift_hold.tcl shift_case.tcl \
   route_report.tcl slack.tcl)
 FINAL_REPORTS = $(addprefix $(CURDIR)/flow/common/,route_report.tcl route_picture.tcl slack.tcl)
 
@@ -183,4 +183,4 @@ $(1)-final: $(1)-route
 endef
 
 $(eval $(call late_stages,chan,$(CHAN_WORK),$(CHAN_RESULTS),CHAN_LATE_ORFS,$(addprefix $(CURDIR)/flow/wfm_channel/,cts_prepare.tcl config.mk)))
-$(eval $(call late_stages,top,$(TOP_WORK),$(TOP_RESULTS),TOP_LATE_ORFS,$(addprefix $(CURDIR)/flow/bosten_wfm/,cts_prepare.tcl config.mk),$(CURDIR)/flow/bosten_wfm/grt_layers.tcl))
+$(eval $(call late_stages,top,$(TOP_WORK),$(TOP_RESULTS),TOP_LATE_ORFS,$(addprefix $(CURDIR)/flow/bosten_wfm/,cts_prepare.tcl cts_repair.tcl config.mk),$(CURDIR)/flow/bosten_wfm/grt_layers.tcl))

@@ -11,7 +11,12 @@ export POST_CTS_TCL = $(WFM_ROOT)/flow/common/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 15
 
 # Shift hold margin, in ps, for the session that repairs shift hold after the tree
-export WFM_SHIFT_HOLD_MARGIN = 20
+# The same as the functional margin: shift clocks the same trees, so a wider
+# one only buffers chain hops that functional repair left between the two
+# (836 endpoints and 849 buffers at 20 ps on the partition), and what shift
+# alone adds (scan inputs, crossings timed on one clock) is left to the ECO
+# on the routed database.
+export WFM_SHIFT_HOLD_MARGIN = 15
 
 # Routing without antenna repair, because ASAP7 has no antenna rules
 export SKIP_ANTENNA_REPAIR = 1

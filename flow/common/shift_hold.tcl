@@ -1,7 +1,8 @@
 # Shift-mode hold repair
 # The flow's constraints hold scan_en low, so repair after the tree sees no
-# shift path. This session reads the shift constraints alone and repairs
-# hold on what they time. The result replaces 4_cts.odb.
+# shift path. This session reads the shift constraints alone, without their
+# holds at 1 on test_mode and scan_en (shift_case.tcl), and repairs hold on
+# what they time. The result replaces 4_cts.odb.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
@@ -14,7 +15,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 # file is read.
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc $::env(WFM_SHIFT_SDC)
+source $::env(WFM_ROOT)/flow/common/shift_case.tcl
+wfm_read_sdc $::env(WFM_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
