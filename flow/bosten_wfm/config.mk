@@ -80,3 +80,6 @@ export WFM_FLOW_SDC ?= $(WFM_ROOT)/flow/sdc/bosten_wfm/full.sdc
 # the pool's SRAM inputs took 14 ps of fclk setup back in the first top run.
 export SETUP_SLACK_MARGIN = 20
 include $(WFM_ROOT)/flow/common/late.mk
+# Repair after the tree with the kit's delay cells for hold (cts_repair.tcl
+# here, which then runs the shared one)
+export POST_CTS_TCL = $(WFM_ROOT)/flow/bosten_wfm/cts_repair.tcl
