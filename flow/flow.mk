@@ -155,14 +155,16 @@ FINAL_REPORTS = $(addprefix $(CURDIR)/flow/common/,route_report.tcl route_pictur
 
 .PHONY: chan-cts chan-route chan-final top-cts top-route top-final
 
-# late_stages LEVEL WORK RESULTS ORFS TREE_INPUTS ROUTE_INPUTS: the tree,
-# routing and final stages of one level
+# late_stages LEVEL WORK RESULTS ORFS TREE_INPUTS ROUTE_INPUTS AFTER_SHIFT: the
+# tree, routing and final stages of one level; AFTER_SHIFT, if given, is a
+# script that the tree stage runs after the shift session
 define late_stages
 $(1)-cts: $(1)-place
 	$$(STAGE) $(2)/cts.stamp $(3)/4_cts.odb \
 	  $(2)/place.stamp $$(CTS_SCRIPTS) $(5) -- \
 	  bash -c "$$($(4)) do-cts && \
 	    $$($(4)) run RUN_SCRIPT=$$(CURDIR)/flow/common/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold && \
+	    $(if $(7),$$($(4)) run RUN_SCRIPT=$(7) RUN_LOG_NAME_STEM=4_3_$$(basename $$(notdir $(7))) &&) \
 	    $$($(4)) run RUN_SCRIPT=$$(CURDIR)/flow/common/route_report.tcl \
 	      RUN_LOG_NAME_STEM=4_figures WFM_REPORT_STAGE=4_cts"
 
@@ -183,4 +185,4 @@ $(1)-final: $(1)-route
 endef
 
 $(eval $(call late_stages,chan,$(CHAN_WORK),$(CHAN_RESULTS),CHAN_LATE_ORFS,$(addprefix $(CURDIR)/flow/wfm_channel/,cts_prepare.tcl config.mk)))
-$(eval $(call late_stages,top,$(TOP_WORK),$(TOP_RESULTS),TOP_LATE_ORFS,$(addprefix $(CURDIR)/flow/bosten_wfm/,cts_prepare.tcl cts_repair.tcl config.mk),$(CURDIR)/flow/bosten_wfm/grt_layers.tcl))
+$(eval $(call late_stages,top,$(TOP_WORK),$(TOP_RESULTS),TOP_LATE_ORFS,$(addprefix $(CURDIR)/flow/bosten_wfm/,cts_prepare.tcl cts_repair.tcl setup_after_shift.tcl config.mk),$(CURDIR)/flow/bosten_wfm/grt_layers.tcl,$(CURDIR)/flow/bosten_wfm/setup_after_shift.tcl))
