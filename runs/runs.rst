@@ -160,6 +160,26 @@ route. DRC is that of the detailed router, and is empty before routing.
      - 14,465 at 90% of the first pass
      -
      - ``top_route_first.rst``
+   * - route-4
+     - ``wfm_channel``
+     - rebuilt from the floorplan; shift hold repaired with gated registers clocked; routed, GDS, views
+     - +36.9 (full, final report)
+     -
+     - +6.4 (fclk)
+     - 0
+     - 0
+     - 12,973 cells, 1,726.9 um2
+     - ``top_route_second.rst``
+   * - signoff-4
+     - ``wfm_channel``
+     - full sign-off run on route-4, SIGNOFF PASS
+     - +27.6
+     - 0
+     - +5.3 (full); shift +11.1
+     - 0
+     - 0
+     - 51.88 mW, IR 0.73%
+     - ``top_route_second.rst``
 
 Function checks (``signoff run --only lock,design,bench,coverage,mutants``):
 

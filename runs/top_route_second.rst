@@ -1,0 +1,124 @@
+Shift hold that the flow could not see, and the top's crowded corner
+=====================================================================
+
+Runs route-4 (``wfm_channel``), top-5 (a trial of the top on route-3's views)
+and top-6 (``bosten_wfm``, ``make top-final``).
+
+Why the routed partition missed shift hold
+------------------------------------------
+
+Sign-off on route-3 found shift hold at -41.9 ps (SS) from ``scan_in[2]`` to
+``u_framer/spare_q[163]`` SI, while the flow's shift session after the tree
+had found nothing there. The same path in a session of the flow's kind, on the
+routed database with extracted wires::
+
+  Startpoint: scan_in[2] (input port clocked by scan_clk)
+  Endpoint: u_framer/spare_q[163]$_DFFE_PP_ (rising edge-triggered flip-flop)
+  Path Group: unconstrained
+
+OpenSTA passes no rising edge through an ICG whose SE or ENA pin is held at 1.
+The shift constraints hold ``test_mode`` and ``scan_en`` at 1, so every
+register behind a clock gate or the test clock mux was unclocked in that
+session, and the mean clock arrival that ``scan_in`` counts from was taken
+over the fclk-tree registers alone (reference pin
+``u_chan_regs/reg_rdata_q[31]`` in the flow, ``u_framer/carry_q[81]`` in
+sign-off). Sign-off times those registers.
+
+Fix: ``flow/common/shift_case.tcl``. The shift session reads the constraints
+without the two holds at 1, then holds ``scan_en`` at 1 on the scan flops' own
+SE pins only, so the clock gates pass the clock and the flops' functional D
+checks stay off as in shift. On route-3's routed database this session found
+the sign-off's endpoints (worst -41.5 ps, 10 endpoints at SS), where it had
+found none.
+
+With the gated registers clocked, the shift session's own margin of 20 ps
+buffered 836 endpoints with 849 buffers, nearly all chain hops that the
+functional repair (15 ps) had left between 15 and 20 ps on the same trees.
+The shift margin is now 15 ps as well; the session then repaired 14 endpoints
+with 33 buffers (worst -39.5 ps before, +15.0 after, wires estimated).
+
+A hold ECO on the routed database was tried on a copy of route-3 (extraction,
+hold repair in shift, the new cells legalized with all others locked, wires
+removed from the 20 nets whose pins changed, incremental global route,
+detailed route). The detailed router reported 143,618 violations at 30% and
+225,774 at 60% of its first pass, since it routed every net again over the
+wires that stood; it was stopped after 9 minutes, and the flow has no ECO
+stage. The shift fix above makes the tree stage repair what the ECO was for.
+
+The partition was rebuilt from its floorplan (its stage stamps had been keyed
+to other paths), as run route-4.
+
+The top's crowded corner
+------------------------
+
+On the top-4 placement after the tree (wires estimated), cell density in
+8 um bins reached 76 to 91% in the strip between the pool's SRAMs and the top
+edge, and up to 89% in the strip above the partitions. Of 4,942 um2 of cells,
+7,264 were BUFx2 hold buffers (530 um2): 1,727 on ``u_pool`` scan inputs, 961
+on ``u_dispatch``'s, 477 on ``u_retire``'s, 431 on ``u_ingest``'s, 417 on
+``u_ingest`` D pins behind the fabric inputs, and 2,737 in chains. The fclk
+tree reached the top's registers in 284 to 364 ps at FF; its clock gates
+(most of them in ``u_pool``, 8 registers each) had mean arrivals from 301 to
+352 ps, and chains stitched by location cross them.
+
+The pin placer, given the whole top edge, put 86 fabric, 36 ack and 7 release
+ports in the edge's first 20 um, beside the AHB ports at the top of the left
+edge.
+
+Fixes:
+
+* ``flow/bosten_wfm/pins.tcl``: fabric ports over the top edge's left three
+  fifths, release and ack over its right third, AHB and test ports on the
+  left edge beside the strip, each group in slots of about 5 um in name
+  order. On top-5's placement the fabric ports spread over 0 to 110 um and
+  the release and ack ports over 117 to 180 um.
+* ``flow/bosten_wfm/cts_repair.tcl``: the hold pass after the tree may use
+  the kit's RVT HB delay cells, which the platform's list bars with every
+  other ``*xp*`` cell. A trial tree on the top-4 placement took the hold
+  cells from 7,264 (530 um2) to 4,171 (426 um2), and all cells from 4,942 to
+  4,731 um2. ``-balance_levels`` on the tree builder changed nothing on the
+  same placement (identical repair counts) and was not kept.
+* ``flow/bosten_wfm/setup_after_shift.tcl``: the shift session cannot see
+  fclk setup, and at the top it buffered the release inputs' logic (0 ps of
+  hold and 400 ps of setup at those ports). On top-5's tree fclk setup was
+  -61.6 ps at SS, on ``rel_data[2]`` to ``u_release/input_conflict_q``
+  through one HB4xp67 (115 ps) and four BUFx2. A session of its own now
+  repairs setup after the shift session with every hold buffer kept as it
+  is: on that tree -69.1 to +20.2 ps, functional hold +15.0 to +7.7 ps. Let
+  free to resize them, the same repair took hold to -36.7 ps.
+
+Run top-5: the trial
+--------------------
+
+Run by hand (``make``'s recipe commands, 6 threads) in a folder of its own on
+route-3's views, with the new pin slots and delay cells, before the
+setup session existed. After the tree: 4,542 hold cells (461 um2), 4,804 um2
+of cells, density in the strip above the SRAMs 72 to 87%; fclk at the top's
+registers 498 to 635 ps at SS. Global routing converged with no overflow at
+the 22% reduction, 360,127 um of wire against 420,404 um in top-4::
+
+  M2   289694   108250   37.37%
+  M3   375571   140608   37.44%
+  M4   288664   112367   38.93%
+  Total 2344385 521968   22.26%   0 / 0 / 0
+
+Run route-4 and its sign-off
+----------------------------
+
+``make top-final`` rebuilt the partition from its floorplan at commit
+``49b9c19`` (8 threads): the shift session repaired 14 endpoints with 33
+buffers, detailed routing ended with 0 violations after 28 minutes, and the
+final report (extracted wires, each corner's SPEF) gave fclk setup +36.9 ps
+at SS and hold +6.4 ps at FF.
+
+``signoff run signoff/wfm_channel.toml -j 6 --record`` on route-4 ended::
+
+  PASS  slack        63 of 63 items passed, 149 s
+  PASS  drc          3 of 3 items passed, 754 s
+  SIGNOFF PASS wfm_channel: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup +27.6 ps (full, SS), hold +5.3 ps (full, FF), shift hold +11.1 ps (FF)
+and +35.3 ps (SS), 12,973 placed cells with 1,726.9 um2 of cells, 51.88 mW
+and 0.73% IR drop (the fakeregfiles' typical-only models: estimates). The
+pending row for the partition's shift hold was removed, since sign-off fails
+a pending row under which nothing fails.
