@@ -105,7 +105,8 @@ the 22% reduction, 360,127 um of wire against 420,404 um in top-4::
 Run route-4 and its sign-off
 ----------------------------
 
-``make top-final`` rebuilt the partition from its floorplan at commit
+``make chan-route``, then ``make top-final``, rebuilt the partition from its
+floorplan with the partition's inputs of commit
 ``49b9c19`` (8 threads): the shift session repaired 14 endpoints with 33
 buffers, detailed routing ended with 0 violations after 28 minutes, and the
 final report (extracted wires, each corner's SPEF) gave fclk setup +36.9 ps
