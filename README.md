@@ -10,22 +10,22 @@ level (`bosten_wfm`) over four copies of a hardened channel partition
 
 ![routed partition](runs/img/wfm_channel_routed.png)
 
-**Status: not signed off.** The partition reaches GDS and its full `signoff`
-run ends SIGNOFF OPEN with one open item (shift-mode hold from two scan inputs
-and one synchronizer). The top is placed and its clock tree built on the
-routed partition's views, and its global routing converges, but no routed top
-has landed: four runs stopped, the last three on an over-dense top-left
-corner (`runs/top_route_first.rst`; the top's current placement is
-`runs/img/bosten_wfm_placed_top4.png`). The RTL is frozen (`runs/rtl_freeze.rst`).
+**Status: not signed off.** The partition is signed off: its full `signoff`
+run on run route-4 ends SIGNOFF PASS (commit `89591ed`,
+`runs/top_route_second.rst`). The top is not: no routed top has landed yet.
+Its first four runs stopped, the last three on an over-dense top-left corner
+(`runs/top_route_first.rst`); the ports now spread along their edges, hold
+repair uses delay cells, and a fifth, trial run routes globally with no
+overflow (`runs/top_route_second.rst`). The RTL is frozen
+(`runs/rtl_freeze.rst`).
 
 ## Targets and measured results
 
-Partition figures come from commit `aaed05a` (runs route-3 and signoff-3 in
-`runs/runs.rst`; a rebuild at `4ffe022` gave an identical netlist, DEF and
-views), and the project's checks ran on that build at commit `ddd7f9a`,
-except idle power, whose partition figures come from the routed partition of
-run route-2 (a check run that fails for want of a routed top). Bench figures
-come from the function runs on the frozen RTL (`runs/bench.rst`). Top figures are open until its routed run lands.
+Partition figures come from run route-4 and its sign-off run signoff-4
+(`runs/runs.rst`; partition inputs of commit `49b9c19`), except the project's
+checks and idle power, which ran on earlier builds as the rows say. Bench
+figures come from the function runs on the frozen RTL (`runs/bench.rst`). Top
+figures are open until its routed run lands.
 Power and IR figures rest on the fakeregfiles' typical-only models and are
 estimates.
 
@@ -36,8 +36,8 @@ estimates.
 | Write latency at full rate | at most 16.49 ns | 12.32 ns | bench `+test=latency` |
 | Write latency at half rate | at most 24.49 ns | 19.5 ns | bench `+test=latency` |
 | Rate switch under traffic: no lost, reordered or duplicated flit, resume within 64 lclk | pass | passes | bench `+test=rate_switch` |
-| Setup at SS with 5% OCV, every mode | slack at least 0 | partition +29.6 ps; top open | signoff-3 |
-| Hold at every corner and mode | slack at least 0 | partition -41.9 ps (shift only; full and half at least +9.2 ps); top open | signoff-3 |
+| Setup at SS with 5% OCV, every mode | slack at least 0 | partition +27.6 ps; top open | signoff-4 |
+| Hold at every corner and mode | slack at least 0 | partition +5.3 ps (full, FF), shift +11.1 ps; top open | signoff-4 |
 | SLVT share | at most 32% | partition 19.7%; top open | `make check-utilization` |
 | Utilization at RTL freeze | 54% | partition 54.9%, top 54.7% (floorplan) | `make check-utilization`; top from `scripts/check_floorplan.tcl` on its floorplan |
 | Channels between partitions | at most 12 um | 3.078 um | floorplan, `runs/rtl_freeze.rst` |
@@ -47,7 +47,7 @@ estimates.
 | Insertion, fclk at any sink | 600 ps | open (top not routed); 489 to 597 ps at the top's registers after its tree, wires estimated | `make check-skew` |
 | Idle standard-cell power against full load | at most 15% | partitions 1.9% (full), 2.1% (half); top open | `make check-idle-power` |
 | Gray pointer bit-to-bit skew | 400 ps | at most 109.1 ps at SS | `make check-gray-skew` |
-| Static IR drop | 3% (1.0% partition, 2.0% top) | partition: signoff ir passes; top open | signoff, `make check-ir` |
+| Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.73% (signoff-4, estimate); top open | signoff, `make check-ir` |
 | Coverage, lines and branches | 90% | top 99.9% / 99.4%, partition 99.7% / 99.4% | `runs/bench.rst` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 17, partition 26 / 18 | `runs/bench.rst` |
 | Cells | about 21,000 a partition, 17,000 top | 8,015 and 22,307 at synthesis (EPOCHS = 8) | `doc/plan.rst`, Measured counts |
@@ -66,35 +66,29 @@ Closed:
   count from the lclk ports at both levels, since the PHY clocks those ports
   at the die's edge (`runs/partition_route_second.rst`).
 - The partition from RTL to GDS and views with `make chan-abstract`, and its
-  full `signoff` run: 26 checks pass, among them drc, lvs, equiv, gatesim,
-  crossings, clocks, electrical and ir (`runs/partition_route_third.rst`).
+  full `signoff` run: SIGNOFF PASS, 27 checks pass, among them slack in every
+  mode, drc, lvs, equiv, gatesim, crossings, clocks, electrical and ir (run
+  signoff-4, `runs/top_route_second.rst`). Shift hold closed once the shift
+  repair after the tree could see the registers behind clock gates.
 - The project's own checks (`make checks`, after `signoff` in `make signoff`):
   scan shift through every chain, a four-state power-up run, flat timing,
   utilization and SLVT share, skew and insertion, Gray bus skew, idle power
   and IR shares. Each was seen to fail on a bad input (the `*-fault` targets
-  and the records). On the partition all pass but flat timing in shift,
-  which shows the same hold miss as `signoff`.
+  and the records). On the partition all passed on route-3 but flat timing
+  in shift, which showed the same hold miss as `signoff`; their rerun on
+  route-4 is in `runs/top_route_second.rst`.
 - CI (`bash .ci/run`) passes from a clean clone with an empty HOME at commit
   `a5c730b`, in about 16 minutes (7 steps, 0 failed).
 
 Open (each stands in `signoff/pending`):
-- Partition shift-mode hold: -41.9 ps at SS from `scan_in[2]` and
-  `scan_in[3]` to their first flops, and about -17 ps from the write
-  pointer's Gray register to its synchronizer, which shift times on
-  `scan_clk` at both ends. The shift repair after the tree saw them above its
-  margin with estimated wires; a repair on the routed database is next.
 - The top's routing, GDS and full `signoff` run. Its first run stopped in pin
-  access (partitions off the routing grid, fixed). The next two stopped in the
-  top-left corner, where about 2,400 cells (`u_retire`, `u_release`, port and
-  hold buffers) crowd a 25 x 17 um box: legalization after repair (now given
-  a second, wider pass), global-route overflow (cured by a 22% reduction) and
-  an incremental route after repair that did not converge (repair after
-  global routing is now skipped). A fourth run, unrepaired after global
-  routing, was stopped in detailed routing after 50 minutes, with 14,465
-  violations at 90% of the first pass; where they lie was not read. The
-  corner needs a floorplan change (a density limit there, or the ack ports
-  moved away from the write ports). Every `signoff` item of the top is open
-  until a routed top exists.
+  access (partitions off the routing grid, fixed). The next three stopped in
+  or because of an over-dense top-left corner (`runs/top_route_first.rst`),
+  where the pin placer had crowded fabric, release, ack and AHB ports and
+  about 7,300 hold buffers had been added. The ports now take slots along
+  their edges, hold repair uses the kit's delay cells, and setup is repaired
+  again after the shift session (`runs/top_route_second.rst`). Every
+  `signoff` item of the top is open until a routed top exists.
 - The top side of the project's checks (flat timing, fclk skew and insertion
   across the hierarchy, free-branch balance, idle power and IR at the top,
   scan shift through the top's chains) has not run on a routed top. The
