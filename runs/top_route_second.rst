@@ -123,3 +123,20 @@ and +35.3 ps (SS), 12,973 placed cells with 1,726.9 um2 of cells, 51.88 mW
 and 0.73% IR drop (the fakeregfiles' typical-only models: estimates). The
 pending row for the partition's shift hold was removed, since sign-off fails
 a pending row under which nothing fails.
+
+The partition-side project checks on route-4 (``make check-scan-chan
+check-flat-timing-chan check-utilization-chan check-skew-chan
+check-gray-skew-chan check-ir-chan``) all passed::
+
+  SCAN SHIFT PASS: 4 chains, 1880 flops
+  PASS  flat_timing wfm_channel: all 6 sessions passed
+  PASS  wfm_channel utilization at RTL freeze        54.9% (target 54% within 3 points)
+  PASS  wfm_channel SLVT share                       19.8%, 2569 of 12973 cells without taps (at most 32%)
+  PASS  full  slow partition fclk skew                    31.4 ps over 566 sinks (target 80)
+  PASS  full  slow partition lclk_hi skew                 58.3 ps over 1350 sinks (target 80)
+  PASS  full  slow partition lclk_hi insertion           380.3 ps from the port (target 420)
+  PASS  full  slow u_marker_count/acked_gray_q bit skew  115.2 ps over 5 bits, lclk_hi to fclk (target 400)
+  PASS  wfm_channel VDD drop                     0.79% of 0.63 V (share 1.0%)
+  PASS  wfm_channel VSS drop                     0.73% of 0.63 V (share 1.0%)
+
+The pending row for the partition's flat timing in shift was removed.

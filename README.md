@@ -21,9 +21,9 @@ overflow (`runs/top_route_second.rst`). The RTL is frozen
 
 ## Targets and measured results
 
-Partition figures come from run route-4 and its sign-off run signoff-4
-(`runs/runs.rst`; partition inputs of commit `49b9c19`), except the project's
-checks and idle power, which ran on earlier builds as the rows say. Bench
+Partition figures come from run route-4, its sign-off run signoff-4 and the
+partition-side checks run on it (`runs/runs.rst`; partition inputs of commit
+`49b9c19`), except idle power, which comes from route-2. Bench
 figures come from the function runs on the frozen RTL (`runs/bench.rst`). Top
 figures are open until its routed run lands.
 Power and IR figures rest on the fakeregfiles' typical-only models and are
@@ -38,15 +38,15 @@ estimates.
 | Rate switch under traffic: no lost, reordered or duplicated flit, resume within 64 lclk | pass | passes | bench `+test=rate_switch` |
 | Setup at SS with 5% OCV, every mode | slack at least 0 | partition +27.6 ps; top open | signoff-4 |
 | Hold at every corner and mode | slack at least 0 | partition +5.3 ps (full, FF), shift +11.1 ps; top open | signoff-4 |
-| SLVT share | at most 32% | partition 19.7%; top open | `make check-utilization` |
+| SLVT share | at most 32% | partition 19.8%; top open | `make check-utilization` |
 | Utilization at RTL freeze | 54% | partition 54.9%, top 54.7% (floorplan) | `make check-utilization`; top from `scripts/check_floorplan.tcl` on its floorplan |
 | Channels between partitions | at most 12 um | 3.078 um | floorplan, `runs/rtl_freeze.rst` |
-| Skew per clock in a partition | 80 ps | fclk 31.3 ps, lclk 58.1 ps at SS | `make check-skew` |
+| Skew per clock in a partition | 80 ps | fclk 31.4 ps, lclk 58.3 ps at SS | `make check-skew` |
 | fclk skew across the hierarchy | 100 ps | open (top not routed) | `make check-skew` |
-| Insertion, lclk through the mux | 420 ps | 379.9 ps full, 381.6 ps half at SS | `make check-skew` |
+| Insertion, lclk through the mux | 420 ps | 380.3 ps full, 381.7 ps half at SS | `make check-skew` |
 | Insertion, fclk at any sink | 600 ps | open (top not routed); 489 to 597 ps at the top's registers after its tree, wires estimated | `make check-skew` |
 | Idle standard-cell power against full load | at most 15% | partitions 1.9% (full), 2.1% (half); top open | `make check-idle-power` |
-| Gray pointer bit-to-bit skew | 400 ps | at most 109.1 ps at SS | `make check-gray-skew` |
+| Gray pointer bit-to-bit skew | 400 ps | at most 115.2 ps at SS | `make check-gray-skew` |
 | Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.73% (signoff-4, estimate); top open | signoff, `make check-ir` |
 | Coverage, lines and branches | 90% | top 99.9% / 99.4%, partition 99.7% / 99.4% | `runs/bench.rst` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 17, partition 26 / 18 | `runs/bench.rst` |
@@ -74,9 +74,10 @@ Closed:
   scan shift through every chain, a four-state power-up run, flat timing,
   utilization and SLVT share, skew and insertion, Gray bus skew, idle power
   and IR shares. Each was seen to fail on a bad input (the `*-fault` targets
-  and the records). On the partition all passed on route-3 but flat timing
-  in shift, which showed the same hold miss as `signoff`; their rerun on
-  route-4 is in `runs/top_route_second.rst`.
+  and the records). On route-4 every partition-side check passes: scan
+  shift (4 chains, 1,880 flops), flat timing in all six sessions,
+  utilization 54.9% and SLVT 19.8%, skew and insertion, Gray skew and IR
+  shares (`runs/top_route_second.rst`).
 - CI (`bash .ci/run`) passes from a clean clone with an empty HOME at commit
   `a5c730b`, in about 16 minutes (7 steps, 0 failed).
 
