@@ -160,6 +160,16 @@ route. DRC is that of the detailed router, and is empty before routing.
      - 14,465 at 90% of the first pass
      -
      - ``top_route_first.rst``
+   * - top-5
+     - ``bosten_wfm``
+     - trial on route-3's views, ports in slots, delay cells for hold; detailed routing stopped in its second pass
+     - -61.6 (CTS, estimated)
+     -
+     - -15.8 (FF, estimated)
+     - 0
+     - 14,841 after the first pass (55 min)
+     - 4,804 um2 cells, 4,542 hold cells
+     - ``top_route_second.rst``
    * - route-4
      - ``wfm_channel``
      - rebuilt from the floorplan; shift hold repaired with gated registers clocked; routed, GDS, views

@@ -140,3 +140,16 @@ check-gray-skew-chan check-ir-chan``) all passed::
   PASS  wfm_channel VSS drop                     0.73% of 0.63 V (share 1.0%)
 
 The pending row for the partition's flat timing in shift was removed.
+
+Its detailed routing (6 threads) kept the pace of top-4's and ended its first
+pass with 14,841 violations after 55 minutes::
+
+  Completing 50% with 3496 violations.    elapsed time = 00:13:29
+  Completing 90% with 9252 violations.    elapsed time = 00:46:45
+  [INFO DRT-0199]   Number of violations = 14841.
+
+It was stopped there, once run top-6 had reached detailed routing, since
+the two would have shared the cores. The pace is set by the strip between the
+SRAMs and the top edge, which holds 72 to 87% cell density after the tree:
+the pin slots took the density of the top-left corner down, not that of the
+strip.
