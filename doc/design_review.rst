@@ -55,7 +55,7 @@ table records. Open means that nothing covers the case yet.
      - medium
      - Insertion caps at SS with RVT clock cells. For lclk, gate 48 + mux 70 + test mux 70 + tree 226 = 414 of 420 ps. For ``fclk``, 594 of 600 ps. One more buffer broke both.
      - LVT clock cells, ``scan_clk`` folded into the mux's output gate, and a split of 150 + 230 ps for lclk and 300 + 250 ps for ``fclk``.
-     - ``make check-skew``: lclk through the mux 379.9 ps (full) and 381.6 ps (half) at SS in the routed partition. Flat ``fclk`` insertion at the top: open, the top is not routed yet
+     - ``make check-skew``: lclk through the mux 380.3 ps (full) and 381.7 ps (half) at SS in the routed partition (run route-4). Flat ``fclk`` insertion at the top: open, the top is not routed yet
    * - R8
      - medium
      - The free-running ``fclk`` branch (AHB, wake) arrived at about 200 ps and the gated branch at about 500 ps. The AHB port registers were 246 ps early against a 47 ps window, with about 300 ps of skew into gated logic against the 100 ps cap.

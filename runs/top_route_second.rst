@@ -149,7 +149,7 @@ pass with 14,841 violations after 55 minutes::
   [INFO DRT-0199]   Number of violations = 14841.
 
 It was stopped there, once run top-6 had reached detailed routing, since
-the two would have shared the cores. The pace is set by the strip between the
-SRAMs and the top edge, which holds 72 to 87% cell density after the tree:
-the pin slots took the density of the top-left corner down, not that of the
-strip.
+the two would have shared the cores. Where its violations lie was not read.
+The strip between the SRAMs and the top edge still holds 72 to 87% cell
+density after the tree (8 um bins): the pin slots spread the ports and their
+logic along the strip, and did not lower the strip's density.
