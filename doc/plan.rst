@@ -780,6 +780,11 @@ repeaters:
 
 * Ingest sits under the fabric ports on the top edge. The release collector
   and retire sit beside it, near the release and ack ports.
+* The fabric ports take the top edge's left three fifths and the release and
+  ack ports its right third, with ``fclk`` in its middle third; the AHB and
+  test ports take the left edge beside the strip. Each group fills slots of
+  about 5 um in name order, so that the units behind the ports spread along
+  the strip (``flow/bosten_wfm/pins.tcl``).
 * The pool is six facing pairs of macros in one row. Each pair is one bank-0
   and one bank-1 macro of the same slice, the bank-0 macro mirrored about the y
   axis so that both pin edges face a shared channel of about 10 um. The
