@@ -75,6 +75,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(WFM_ROOT)/flow/bosten_wfm/grt_layers.tcl
 # top-left corner, and the incremental route after them did not converge in
 # 35 minutes. Sign-off shows what is left, for an ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Detailed routing stops after two passes. At the top's cell density (72 to
+# 91% in the strip above the SRAMs after the tree) the first pass took 46
+# minutes and left 14,727 violations, and the second had taken them only to
+# 11,713 at its half after 28 more (run top-6). Two passes bring the top to
+# GDS and sign-off within a working session, with the violations left shown
+# by sign-off's routing and drc checks, until the strip's density comes down.
+export DETAILED_ROUTE_END_ITERATION = 2
 export WFM_FLOW_SDC ?= $(WFM_ROOT)/flow/sdc/bosten_wfm/full.sdc
 # Setup repair aims 20 ps high, because the hold buffers that follow it on
 # the pool's SRAM inputs took 14 ps of fclk setup back in the first top run.
