@@ -153,3 +153,34 @@ the two would have shared the cores. Where its violations lie was not read.
 The strip between the SRAMs and the top edge still holds 72 to 87% cell
 density after the tree (8 um bins): the pin slots spread the ports and their
 logic along the strip, and did not lower the strip's density.
+
+Run top-6
+---------
+
+``make top-final`` at commit ``49b9c19`` built the top on route-4's views
+(8 threads): synthesis, floorplan (pin sides and slots pass
+``scripts/check_floorplan.tcl``: top 423, left 144, bottom 1,176 pins, 0
+faults), placement (24,056 cells, 3,859.9 um2), the tree with delay cells
+for hold, the shift session (287 endpoints, 99 buffers, -77.4 to -17.5 ps),
+the setup session (-21.3 to +20.1 ps, hold +15.0 ps kept, 5,476 hold cells
+untouched), and global routing with no overflow (362,200 um). After the tree
+(wires estimated): 4,798 um2 of cells, 4,649 hold cells (471 um2); fclk at
+the top's registers 492.6 to 612.5 ps at SS, at the partitions' and SRAMs'
+clock pins 329.8 to 629.0 ps; density in the strip above the SRAMs 72 to 91%.
+
+Detailed routing::
+
+  [INFO DRT-0199]   Number of violations = 14727.        (first pass, 46 min)
+  Viol/Layer          M1     M2     V2     M3     V3     M4
+  Short                0   1282     51    423     14    444
+  eolKeepOut           0   3225      0    731      0    697
+  Recheck             12   1914      0   1373      0    412
+  Metal Spacing       35    372      0   1332      0    441
+      Completing 50% with 11713 violations.             (second pass, 28 min)
+
+Most violations are on M2 and M3, where the cells' pins are reached, and the
+second pass removed few. The run was stopped there. Its global-route result
+was copied to a folder of its own, where the same route, fill and final
+recipes ran by hand with ``DETAILED_ROUTE_END_ITERATION=2`` (8 threads),
+alongside the uncapped run until it was stopped. The top's configuration now
+carries that setting (commit ``86ccf9e``), so ``make top-final`` repeats it.
