@@ -181,6 +181,9 @@ Detailed routing::
 Most violations are on M2 and M3, where the cells' pins are reached, and the
 second pass removed few. The run was stopped there. Its global-route result
 was copied to a folder of its own, where the same route, fill and final
-recipes ran by hand with ``DETAILED_ROUTE_END_ITERATION=2`` (8 threads),
-alongside the uncapped run until it was stopped. The top's configuration now
+recipes ran by hand with ``DETAILED_ROUTE_END_ITERATION=2`` (passes 0 to 2,
+8 threads), alongside the uncapped run until it was stopped. There, pass 1
+ended with 2,845 violations after 50 minutes: the uncapped run had been
+stopped at the point where the second pass's count was still high, before
+its second half removed most of them. The top's configuration now
 carries that setting (commit ``86ccf9e``), so ``make top-final`` repeats it.

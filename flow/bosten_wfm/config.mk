@@ -75,12 +75,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(WFM_ROOT)/flow/bosten_wfm/grt_layers.tcl
 # top-left corner, and the incremental route after them did not converge in
 # 35 minutes. Sign-off shows what is left, for an ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Detailed routing stops after two passes. At the top's cell density (72 to
-# 91% in the strip above the SRAMs after the tree) the first pass took 46
-# minutes and left 14,727 violations, and the second had taken them only to
-# 11,713 at its half after 28 more (run top-6). Two passes bring the top to
-# GDS and sign-off within a working session, with the violations left shown
-# by sign-off's routing and drc checks, until the strip's density comes down.
+# Detailed routing stops after its passes 0 to 2. At the top's cell density
+# (72 to 91% in the strip above the SRAMs after the tree) pass 0 took 46
+# minutes and left 14,727 violations, and pass 1 took 50 more and left 2,845
+# (run top-6, 8 threads). Three passes bring the top to GDS and sign-off
+# within a working session; what they leave is shown by sign-off's routing
+# and drc checks, until the strip's density comes down.
 export DETAILED_ROUTE_END_ITERATION = 2
 export WFM_FLOW_SDC ?= $(WFM_ROOT)/flow/sdc/bosten_wfm/full.sdc
 # Setup repair aims 20 ps high, because the hold buffers that follow it on
