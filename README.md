@@ -79,7 +79,7 @@ Closed:
   utilization 54.9% and SLVT 19.8%, skew and insertion, Gray skew and IR
   shares (`runs/top_route_second.rst`).
 - CI (`bash .ci/run`) passes from a clean clone with an empty HOME at commit
-  `a5c730b`, in about 16 minutes (7 steps, 0 failed).
+  `86ccf9e` (7 steps, 0 failed).
 
 Open (each stands in `signoff/pending`):
 - The top's routing, GDS and full `signoff` run. Its first run stopped in pin
