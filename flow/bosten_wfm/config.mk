@@ -18,6 +18,8 @@ export CHAN_VIEWS ?= $(WORK_HOME)/../wfm_channel/results/asap7/wfm_channel/base/
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(CHAN_VIEWS)/wfm_channel.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(CHAN_VIEWS)/wfm_channel_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
+# The partition's own GDS, merged into the top's at each copy
+export ADDITIONAL_GDS = $(abspath $(CHAN_VIEWS)/../6_final.gds)
 
 # Synthesis at the slow corner, LVT first so that flops and clock cells are LVT
 export CORNER = WC
