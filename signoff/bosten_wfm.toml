@@ -110,3 +110,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow adds the scan flops and stitches the chains after synthesis"
+
+# AHB-Lite and release inputs that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize[0]", "hsize[1]", "hsize[2]", "hburst[0]", "hburst[1]", "hburst[2]", "hprot[0]", "hprot[1]", "hprot[2]", "hprot[3]", "htrans[0]"]
+reason = "every register is a word at a word address and a write of any size writes the whole word, hburst and hprot are ignored, and only htrans bit 1 (NONSEQ or SEQ) starts a transfer"
+
+[[allow]]
+what = "unread_input"
+names = ["rel_data[6]", "rel_data[7]", "rel_data[8]", "rel_data[9]", "rel_data[10]", "rel_data[11]", "rel_data[12]", "rel_data[13]", "rel_data[14]", "rel_data[15]"]
+reason = "bits 15:6 of a release are reserved and ignored; bits 5:0 name the unit"
+
+[[allow]]
+what = "constant_output"
+names = ["hresp"]
+reason = "the slave never signals an error: hresp is always OKAY (0)"
