@@ -170,6 +170,26 @@ route. DRC is that of the detailed router, and is empty before routing.
      - 14,841 after the first pass (55 min)
      - 4,804 um2 cells, 4,542 hold cells
      - ``top_route_second.rst``
+   * - top-6
+     - ``bosten_wfm``
+     - ``make top-final`` to global routing; detailed routing, fill, final and GDS by hand with three routing passes
+     - -158.7 (full, final report)
+     - -668.1
+     - -6.0 (fclk, FF)
+     - 0
+     - 2,386
+     - 31,500 cells, 4,733.1 um2
+     - ``top_route_second.rst``
+   * - signoff-top-6
+     - ``bosten_wfm``
+     - full sign-off run on top-6, SIGNOFF FAIL (pending rows still those from before routing)
+     - -158.7
+     -
+     - -245.1 (full, FF); -396.3 at SS
+     - 0
+     - 1,969 (routing check), 233 (deck)
+     - 321.65 mW (307.8 in macros, estimate), IR 3.88%
+     - ``top_route_second.rst``
    * - route-4
      - ``wfm_channel``
      - rebuilt from the floorplan; shift hold repaired with gated registers clocked; routed, GDS, views

@@ -187,3 +187,62 @@ ended with 2,845 violations after 50 minutes: the uncapped run had been
 stopped at the point where the second pass's count was still high, before
 its second half removed most of them. The top's configuration now
 carries that setting (commit ``86ccf9e``), so ``make top-final`` repeats it.
+
+The capped route ended its passes with::
+
+  [INFO DRT-0199]   Number of violations = 14841.   (pass 0)
+  [INFO DRT-0199]   Number of violations = 2845.    (pass 1, 50 min)
+  [INFO DRT-0199]   Number of violations = 2386.    (pass 2, 43 min)
+
+The first GDS step then stopped::
+
+  [ERROR] LEF Cell 'wfm_channel' has no matching GDS/OAS cell. Cell will be empty.
+
+since the top had never reached it: the top's configuration now names the
+partition's GDS (``ADDITIONAL_GDS``), and the GDS step ran again. The final
+report on extracted wires gave fclk setup -158.7 ps at SS (TNS -668.1 ps) and
+hold -6.0 ps at FF. The worst setup path runs from a ``u_pool`` free-list
+register through a 64-load inverter and a BUFx6f of 322 ps to
+``u_ingest/pool_wr_link[7]``, launched at 595.7 ps and captured at 445.3 ps
+of clock insertion. The routed picture is ``img/bosten_wfm_routed.png``.
+
+Sign-off of top-6
+-----------------
+
+``signoff run signoff/bosten_wfm.toml -D top=<top-6 results> -j 10 --record``
+ran every check in every mode (23 minutes) and ended::
+
+  SIGNOFF FAIL bosten_wfm (not signed off): 7 passed; failed: equiv, crossings, placement, macros, grid, antenna, power, corners, parasitics, sdc, constrained, exceptions, levels, record; open: gatesim, rtl, structure, routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, faults
+
+Every check in the "failed" list failed only on a pending row written before
+the top was routed, under which nothing failed any more. The misses are:
+
+* routing: 1,969 violations (25 of 28 rule items); drc: 233 (10 of 13); lvs:
+  85 shorts. All follow from the unfinished detailed route.
+* slack: full setup -158.7 ps (the path above), ``hrdata`` output setup
+  -134 ps, hold -396 ps at SS on scan hops from ``u_dispatch`` repeaters into
+  ``u_regs``; half setup -194 ps (``phy1_rx_valid`` into ``u_chan1``) and PHY
+  output setup -393 ps on 1,065 outputs.
+* clocks: port registers up to 316 ps from the mean arrival at SS
+  (``u_regs/reg_wdata[0]`` at 850 ps against a mean of 534 ps).
+* electrical: slew on 181 pins (worst 656 ps against 320 ps, in the free-list
+  search), and 1,165 PHY-side ports with no buffer at the top.
+* ir: VDD 3.88%, VSS 3.67% against 2.0%.
+* gatesim: the final netlist fails the bench's scan test (``ack_valid`` high
+  during reset); rtl: 483 of 5,529 registers differ from the RTL in the
+  random comparison, while equiv proves the final netlist equal to the
+  synthesized one. Neither was diagnosed in this session.
+* structure: ``hresp`` constant and 23 unread inputs, all as the
+  specification has them; they are now listed with their reasons, and
+  ``--only structure`` then passes.
+
+Passed: lock, size, design, equiv, crossings, placement, macros, grid,
+power (321.65 mW, 307.8 mW of it in macros: an estimate), corners,
+parasitics, sdc, constrained, exceptions, coverage, bench, mutants, goals,
+levels. The pending rows were rewritten from these figures.
+
+The top-side project checks on top-6: scan shift passes (24 chains, 13,584
+flops), utilization 51.5% at RTL freeze and SLVT 13.6% pass; flat timing
+(setup -191.1 ps, hold -396.9 ps at SS), fclk skew across the hierarchy
+(372.2 ps, at most 100) and insertion (850.1 ps, at most 600), and IR at the
+top (VDD 2.17%, VSS 2.05%, share 2.0%) fail.
