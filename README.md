@@ -11,21 +11,25 @@ level (`bosten_wfm`) over four copies of a hardened channel partition
 ![routed partition](runs/img/wfm_channel_routed.png)
 
 **Status: not signed off.** The partition is signed off: its full `signoff`
-run on run route-4 ends SIGNOFF PASS (commit `89591ed`,
-`runs/top_route_second.rst`). The top is not: no routed top has landed yet.
-Its first four runs stopped, the last three on an over-dense top-left corner
-(`runs/top_route_first.rst`); the ports now spread along their edges, hold
-repair uses delay cells, and a fifth, trial run routes globally with no
-overflow (`runs/top_route_second.rst`). The RTL is frozen
+run on run route-4 ends SIGNOFF PASS (`runs/top_route_second.rst`). The top
+is not: run top-6 reached GDS and a full `signoff` run, which fails. Its
+detailed routing was stopped after three passes with 2,386 violations left,
+and setup (-158.7 ps), hold, port-register skew, slew and IR miss
+(`signoff/pending`, `runs/top_route_second.rst`). The RTL is frozen
 (`runs/rtl_freeze.rst`).
+
+![routed top](runs/img/bosten_wfm_routed.png)
 
 ## Targets and measured results
 
 Partition figures come from run route-4, its sign-off run signoff-4 and the
 partition-side checks run on it (`runs/runs.rst`; partition inputs of commit
-`49b9c19`), except idle power, which comes from route-2. Bench
-figures come from the function runs on the frozen RTL (`runs/bench.rst`). Top
-figures are open until its routed run lands.
+`49b9c19`), except idle power, which comes from route-2. Top figures come
+from run top-6 (commits `49b9c19` to `86ccf9e`; routing, fill, final and GDS
+run by hand with the three routing passes that the top's configuration now
+sets), its sign-off run signoff-top-6 and the top-side checks run on it.
+Bench figures come from the function runs on the frozen RTL
+(`runs/bench.rst`).
 Power and IR figures rest on the fakeregfiles' typical-only models and are
 estimates.
 
@@ -36,18 +40,18 @@ estimates.
 | Write latency at full rate | at most 16.49 ns | 12.32 ns | bench `+test=latency` |
 | Write latency at half rate | at most 24.49 ns | 19.5 ns | bench `+test=latency` |
 | Rate switch under traffic: no lost, reordered or duplicated flit, resume within 64 lclk | pass | passes | bench `+test=rate_switch` |
-| Setup at SS with 5% OCV, every mode | slack at least 0 | partition +27.6 ps; top open | signoff-4 |
-| Hold at every corner and mode | slack at least 0 | partition +5.3 ps (full, FF), shift +11.1 ps; top open | signoff-4 |
-| SLVT share | at most 32% | partition 19.8%; top open | `make check-utilization` |
-| Utilization at RTL freeze | 54% | partition 54.9%, top 54.7% (floorplan) | `make check-utilization`; top from `scripts/check_floorplan.tcl` on its floorplan |
+| Setup at SS with 5% OCV, every mode | slack at least 0 | partition +27.6 ps; top -158.7 ps (full), -392.7 ps (half) | signoff-4, signoff-top-6 |
+| Hold at every corner and mode | slack at least 0 | partition +5.3 ps (full, FF), shift +11.1 ps; top -396.3 ps (full, SS), -245.1 ps (FF) | signoff-4, signoff-top-6 |
+| SLVT share | at most 32% | partition 19.8%, top 13.6%, whole design 17.5% | `make check-utilization` |
+| Utilization at RTL freeze | 54% | partition 54.9%, top 51.5% (routed), 54.7% (floorplan rule) | `make check-utilization`; `scripts/check_floorplan.tcl` |
 | Channels between partitions | at most 12 um | 3.078 um | floorplan, `runs/rtl_freeze.rst` |
 | Skew per clock in a partition | 80 ps | fclk 31.4 ps, lclk 58.3 ps at SS | `make check-skew` |
-| fclk skew across the hierarchy | 100 ps | open (top not routed) | `make check-skew` |
+| fclk skew across the hierarchy | 100 ps | 372.2 ps at SS (fails) | `make check-skew` on top-6 |
 | Insertion, lclk through the mux | 420 ps | 380.3 ps full, 381.7 ps half at SS | `make check-skew` |
-| Insertion, fclk at any sink | 600 ps | open (top not routed); 489 to 597 ps at the top's registers after its tree, wires estimated | `make check-skew` |
+| Insertion, fclk at any sink | 600 ps | 850.1 ps at SS (fails) | `make check-skew` on top-6 |
 | Idle standard-cell power against full load | at most 15% | partitions 1.9% (full), 2.1% (half); top open | `make check-idle-power` |
 | Gray pointer bit-to-bit skew | 400 ps | at most 115.2 ps at SS | `make check-gray-skew` |
-| Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.73% (signoff-4, estimate); top open | signoff, `make check-ir` |
+| Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.73% (signoff-4); top 3.88% in signoff, 2.17% in `make check-ir` (fails); estimates | signoff, `make check-ir` |
 | Coverage, lines and branches | 90% | top 99.9% / 99.4%, partition 99.7% / 99.4% | `runs/bench.rst` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 17, partition 26 / 18 | `runs/bench.rst` |
 | Cells | about 21,000 a partition, 17,000 top | 8,015 and 22,307 at synthesis (EPOCHS = 8) | `doc/plan.rst`, Measured counts |
@@ -82,20 +86,18 @@ Closed:
   `86ccf9e` (7 steps, 0 failed).
 
 Open (each stands in `signoff/pending`):
-- The top's routing, GDS and full `signoff` run. Its first run stopped in pin
-  access (partitions off the routing grid, fixed). The next three stopped in
-  or because of an over-dense top-left corner (`runs/top_route_first.rst`),
-  where the pin placer had crowded fabric, release, ack and AHB ports and
-  about 7,300 hold buffers had been added. The ports now take slots along
-  their edges, hold repair uses the kit's delay cells, and setup is repaired
-  again after the shift session (`runs/top_route_second.rst`). Every
-  `signoff` item of the top is open until a routed top exists.
-- The top side of the project's checks (flat timing, fclk skew and insertion
-  across the hierarchy, free-branch balance, idle power and IR at the top,
-  scan shift through the top's chains) has not run on a routed top. The
-  scan shift and idle power checks ran by hand on the placed top only
-  (24 chains of 13,584 flops shift clean; idle about 2% of full load, an
-  estimate); those are not check results.
+- The top's closure. Run top-6 reached GDS and a full `signoff` run
+  (`runs/top_route_second.rst`), which fails: 2,386 router violations after
+  three passes (and the drc and lvs misses that follow), setup -158.7 ps and
+  hold -396 ps, port-register skew up to 316 ps, slew on 181 pins, IR 3.88%,
+  1,165 PHY-side ports without a top buffer, and a final-netlist scan test
+  and RTL comparison that fail and were not diagnosed. The strip above the
+  SRAMs holds 72 to 91% cell density after the tree, which the next
+  floorplan or RTL change (the plan's bitmap free list) must bring down.
+- The top side of the project's checks on top-6: flat timing, fclk skew and
+  insertion across the hierarchy, and IR at the top fail; scan shift (24
+  chains, 13,584 flops), utilization and SLVT pass. Idle power at the top was
+  not run to its end in this session.
 
 ## Layout of the repository
 
