@@ -246,3 +246,7 @@ flops), utilization 51.5% at RTL freeze and SLVT 13.6% pass; flat timing
 (setup -191.1 ps, hold -396.9 ps at SS), fclk skew across the hierarchy
 (372.2 ps, at most 100) and insertion (850.1 ps, at most 600), and IR at the
 top (VDD 2.17%, VSS 2.05%, share 2.0%) fail.
+Idle power on route-4 and top-6 passes (``make check-idle-power``: idle is
+1.99% of full load at full rate and 2.12% at half rate, estimates resting on
+the fakeregfiles' typical-only views), and so does the four-state power-up
+run (``make check-powerup``).

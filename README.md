@@ -24,7 +24,7 @@ and setup (-158.7 ps), hold, port-register skew, slew and IR miss
 
 Partition figures come from run route-4, its sign-off run signoff-4 and the
 partition-side checks run on it (`runs/runs.rst`; partition inputs of commit
-`49b9c19`), except idle power, which comes from route-2. Top figures come
+`49b9c19`). Top figures come
 from run top-6 (commits `49b9c19` to `86ccf9e`; routing, fill, final and GDS
 run by hand with the three routing passes that the top's configuration now
 sets), its sign-off run signoff-top-6 and the top-side checks run on it.
@@ -49,7 +49,7 @@ estimates.
 | fclk skew across the hierarchy | 100 ps | 372.2 ps at SS (fails) | `make check-skew` on top-6 |
 | Insertion, lclk through the mux | 420 ps | 380.3 ps full, 381.7 ps half at SS | `make check-skew` |
 | Insertion, fclk at any sink | 600 ps | 850.1 ps at SS (fails) | `make check-skew` on top-6 |
-| Idle standard-cell power against full load | at most 15% | partitions 1.9% (full), 2.1% (half); top open | `make check-idle-power` |
+| Idle standard-cell power against full load | at most 15% | whole design 1.99% (full), 2.12% (half), estimates | `make check-idle-power` on route-4 and top-6 |
 | Gray pointer bit-to-bit skew | 400 ps | at most 115.2 ps at SS | `make check-gray-skew` |
 | Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.73% (signoff-4); top 3.88% in signoff, 2.17% in `make check-ir` (fails); estimates | signoff, `make check-ir` |
 | Coverage, lines and branches | 90% | top 99.9% / 99.4%, partition 99.7% / 99.4% | `runs/bench.rst` |
@@ -96,8 +96,8 @@ Open (each stands in `signoff/pending`):
   floorplan or RTL change (the plan's bitmap free list) must bring down.
 - The top side of the project's checks on top-6: flat timing, fclk skew and
   insertion across the hierarchy, and IR at the top fail; scan shift (24
-  chains, 13,584 flops), utilization and SLVT pass. Idle power at the top was
-  not run to its end in this session.
+  chains, 13,584 flops), utilization and SLVT, idle power (1.99% and 2.12%
+  of full load, estimates) and the four-state power-up run pass.
 
 ## Layout of the repository
 
