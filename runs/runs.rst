@@ -190,6 +190,16 @@ route. DRC is that of the detailed router, and is empty before routing.
      - 1,969 (routing check), 233 (deck)
      - 321.65 mW (307.8 in macros, estimate), IR 3.88%
      - ``top_route_second.rst``
+   * - signoff-top-6b
+     - ``bosten_wfm``
+     - the same run again with the pending rows rewritten, SIGNOFF OPEN
+     - -158.7
+     -
+     - -245.1 (full, FF); -396.3 at SS
+     - 0
+     - 1,969 (routing check), 233 (deck)
+     - 20 checks pass, 9 open
+     - ``top_route_second.rst``
    * - route-4
      - ``wfm_channel``
      - rebuilt from the floorplan; shift hold repaired with gated registers clocked; routed, GDS, views

@@ -250,3 +250,10 @@ Idle power on route-4 and top-6 passes (``make check-idle-power``: idle is
 1.99% of full load at full rate and 2.12% at half rate, estimates resting on
 the fakeregfiles' typical-only views), and so does the four-state power-up
 run (``make check-powerup``).
+
+With the pending rows rewritten and the ignored inputs listed, the same
+sign-off run on top-6 (``--record``, 26 minutes) ended::
+
+  SIGNOFF OPEN bosten_wfm (not signed off): 20 passed; open: gatesim, rtl, routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its record rows in ``signoff.csv`` replace those of the first run.

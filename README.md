@@ -12,7 +12,8 @@ level (`bosten_wfm`) over four copies of a hardened channel partition
 
 **Status: not signed off.** The partition is signed off: its full `signoff`
 run on run route-4 ends SIGNOFF PASS (`runs/top_route_second.rst`). The top
-is not: run top-6 reached GDS and a full `signoff` run, which fails. Its
+is not: run top-6 reached GDS and a full `signoff` run, which ends SIGNOFF
+OPEN (20 checks pass, 9 open, each in `signoff/pending`). Its
 detailed routing was stopped after three passes with 2,386 violations left,
 and setup (-158.7 ps), hold, port-register skew, slew and IR miss
 (`signoff/pending`, `runs/top_route_second.rst`). The RTL is frozen
@@ -27,7 +28,8 @@ partition-side checks run on it (`runs/runs.rst`; partition inputs of commit
 `49b9c19`). Top figures come
 from run top-6 (commits `49b9c19` to `86ccf9e`; routing, fill, final and GDS
 run by hand with the three routing passes that the top's configuration now
-sets), its sign-off run signoff-top-6 and the top-side checks run on it.
+sets), its sign-off runs signoff-top-6 and signoff-top-6b and the top-side
+checks run on it.
 Bench figures come from the function runs on the frozen RTL
 (`runs/bench.rst`).
 Power and IR figures rest on the fakeregfiles' typical-only models and are
@@ -87,7 +89,8 @@ Closed:
 
 Open (each stands in `signoff/pending`):
 - The top's closure. Run top-6 reached GDS and a full `signoff` run
-  (`runs/top_route_second.rst`), which fails: 2,386 router violations after
+  (`runs/top_route_second.rst`), which ends SIGNOFF OPEN: 2,386 router
+  violations after
   three passes (and the drc and lvs misses that follow), setup -158.7 ps and
   hold -396 ps, port-register skew up to 316 ps, slew on 181 pins, IR 3.88%,
   1,165 PHY-side ports without a top buffer, and a final-netlist scan test
