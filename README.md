@@ -85,7 +85,7 @@ Closed:
   utilization 54.9% and SLVT 19.8%, skew and insertion, Gray skew and IR
   shares (`runs/top_route_second.rst`).
 - CI (`bash .ci/run`) passes from a clean clone with an empty HOME at commit
-  `86ccf9e` (7 steps, 0 failed).
+  `65e1e24` (7 steps, 0 failed).
 
 Open (each stands in `signoff/pending`):
 - The top's closure. Run top-6 reached GDS and a full `signoff` run
