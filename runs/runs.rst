@@ -160,6 +160,26 @@ route. DRC is that of the detailed router, and is empty before routing.
      - 14,465 at 90% of the first pass
      -
      - ``top_route_first.rst``
+   * - tree-trial
+     - ``bosten_wfm``
+     - the tree stage alone on top-4's placement, twice: delay cells for hold, and the same with balanced levels
+     - +14.3 (CTS, estimated)
+     -
+     - -14.2 (FF, estimated)
+     -
+     -
+     - 4,731 um2 cells, 4,171 hold cells; balanced levels changed nothing
+     - ``top_route_second.rst``
+   * - eco-trial
+     - ``wfm_channel``
+     - hold ECO in shift on a copy of route-3; stopped in detailed routing
+     -
+     -
+     - -41.5 to +10.1 (shift, SS, before routing)
+     -
+     - 225,774 at 60% of the first pass
+     - 10 hold buffers
+     - ``top_route_second.rst``
    * - top-5
      - ``bosten_wfm``
      - trial on route-3's views, ports in slots, delay cells for hold; detailed routing stopped in its second pass

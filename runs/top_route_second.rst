@@ -178,8 +178,8 @@ Detailed routing::
   Metal Spacing       35    372      0   1332      0    441
       Completing 50% with 11713 violations.             (second pass, 28 min)
 
-Most violations are on M2 and M3, where the cells' pins are reached, and the
-second pass removed few. The run was stopped there. Its global-route result
+Most violations are on M2 and M3, where the cells' pins are reached, and by
+its half the second pass had removed few. The run was stopped there. Its global-route result
 was copied to a folder of its own, where the same route, fill and final
 recipes ran by hand with ``DETAILED_ROUTE_END_ITERATION=2`` (passes 0 to 2,
 8 threads), alongside the uncapped run until it was stopped. There, pass 1
@@ -190,7 +190,7 @@ carries that setting (commit ``86ccf9e``), so ``make top-final`` repeats it.
 
 The capped route ended its passes with::
 
-  [INFO DRT-0199]   Number of violations = 14841.   (pass 0)
+  [INFO DRT-0199]   Number of violations = 14727.   (pass 0)
   [INFO DRT-0199]   Number of violations = 2845.    (pass 1, 50 min)
   [INFO DRT-0199]   Number of violations = 2386.    (pass 2, 43 min)
 

@@ -75,7 +75,7 @@ export PRE_CTS_TCL = $(WFM_ROOT)/flow/bosten_wfm/cts_prepare.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(WFM_ROOT)/flow/bosten_wfm/grt_layers.tcl
 # No repair after global routing at the top. Its buffers land in the crowded
 # top-left corner, and the incremental route after them did not converge in
-# 35 minutes. Sign-off shows what is left, for an ECO on the routed database.
+# 35 minutes. Sign-off shows what is left.
 export SKIP_INCREMENTAL_REPAIR = 1
 # Detailed routing stops after its passes 0 to 2. At the top's cell density
 # (72 to 91% in the strip above the SRAMs after the tree) pass 0 took 46

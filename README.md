@@ -26,10 +26,12 @@ and setup (-158.7 ps), hold, port-register skew, slew and IR miss
 Partition figures come from run route-4, its sign-off run signoff-4 and the
 partition-side checks run on it (`runs/runs.rst`; partition inputs of commit
 `49b9c19`). Top figures come
-from run top-6 (commits `49b9c19` to `86ccf9e`; routing, fill, final and GDS
-run by hand with the three routing passes that the top's configuration now
-sets), its sign-off runs signoff-top-6 and signoff-top-6b and the top-side
-checks run on it.
+from run top-6 (built to global routing at `49b9c19`; routing, fill, final
+and GDS run by hand with the three routing passes that the top's
+configuration sets since `86ccf9e` and the partition GDS merge it names
+since `34f80ca`), its sign-off runs signoff-top-6 and signoff-top-6b (the
+latter with the sign-off configuration of `9af9718`) and the top-side checks
+run on it.
 Bench figures come from the function runs on the frozen RTL
 (`runs/bench.rst`).
 Power and IR figures rest on the fakeregfiles' typical-only models and are
