@@ -124,7 +124,7 @@ top-synth: chan-abstract $(TOP_SEQ_LIBS)
 top-floorplan: top-synth
 	$(STAGE) $(TOP_WORK)/floorplan.stamp $(TOP_RESULTS)/2_floorplan.odb \
 	  $(TOP_WORK)/synth.stamp $(FLOORPLAN_SCRIPTS) $(CURDIR)/flow/common/icg_liberty.sh \
-	  $(addprefix $(CURDIR)/flow/bosten_wfm/,config.mk macros.tcl pins.tcl pdn.tcl) -- \
+	  $(addprefix $(CURDIR)/flow/bosten_wfm/,config.mk macros.tcl pins.tcl tapcell.tcl pdn.tcl) -- \
 	  $(TOP_ORFS) do-floorplan
 
 top-place: top-floorplan

@@ -102,12 +102,15 @@ verdict [expr { abs($utilization - $target) <= 0.03 }] "utilization at floorplan
   [format "%.1f%% (target %.0f%% within 3 points)" [expr { 100 * $utilization }] [expr { 100 * $target }]]
 
 # Keep-outs: no row within the halo of a macro or partition, and after
-# detailed placement no cell either
+# detailed placement no cell either. Under the top's partitions, the band of
+# port buffer rows may come up to WFM_BAND_CLEARANCE below them.
 set blocked {}
+set band_clearance [expr { $level == "bosten_wfm" ? [setting WFM_BAND_CLEARANCE] : $halo_y }]
 foreach inst [concat $macros $partitions] {
   set box [$inst getBBox]
+  set below [expr { [lsearch -exact $partitions $inst] >= 0 ? $band_clearance : $halo_y }]
   lappend blocked [list [$inst getName] \
-    [expr { [um [$box xMin]] - $halo_x + 0.001 }] [expr { [um [$box yMin]] - $halo_y + 0.001 }] \
+    [expr { [um [$box xMin]] - $halo_x + 0.001 }] [expr { [um [$box yMin]] - $below + 0.001 }] \
     [expr { [um [$box xMax]] + $halo_x - 0.001 }] [expr { [um [$box yMax]] + $halo_y - 0.001 }]]
 }
 proc intrudes { box blocked } {
@@ -243,9 +246,11 @@ if { $level == "wfm_channel" } {
     if { ![regexp "u_chan$index\$" [$inst getName]] } {
       lappend faults "[$inst getName] stands in place $index"
     }
+    # above the band of port buffer rows and its clearance
     set lift [um [expr { [[$inst getBBox] yMin] - [$core yMin] }]]
-    if { $lift < 0 || $lift >= 0.048 } {
-      lappend faults "[$inst getName] stands $lift um above the bottom"
+    set band [expr { [setting WFM_BAND_ROWS] * 0.27 + [setting WFM_BAND_CLEARANCE] }]
+    if { $lift < $band - 0.001 || $lift >= $band + 0.048 } {
+      lappend faults "[$inst getName] stands $lift um above the core's bottom (band and clearance $band um)"
     }
     set origin_x [[$inst getBBox] xMin]
     set origin_y [[$inst getBBox] yMin]

@@ -55,12 +55,27 @@ export WFM_PARTITION_GAP = 3.024
 export WFM_PARTITION_STEP = 0.144
 export WFM_SIZE_FILE = $(WORK_HOME)/size.mk
 -include $(WFM_SIZE_FILE)
+# Band of rows under the partitions for the PHY-side port buffers
+# The die stays as sized. The core starts WFM_CORE_BOTTOM above the die's
+# bottom edge instead of WFM_CORE_MARGIN, and the partitions stand
+# WFM_BAND_ROWS rows and WFM_BAND_CLEARANCE above the core's bottom
+# (flow/bosten_wfm/macros.tcl), where flow/bosten_wfm/tapcell.tcl gives the
+# rows back after the macro row halo has cut them. Each port that meets a
+# partition's pin then gets its buffer at the die's edge
+# (flow/bosten_wfm/pre_resize.tcl).
+export WFM_CORE_BOTTOM = 0.270
+export WFM_BAND_ROWS = 3
+export WFM_BAND_CLEARANCE = 0.3
+ifneq ($(words $(CORE_AREA)),0)
+export CORE_AREA := $(word 1,$(CORE_AREA)) $(WFM_CORE_BOTTOM) $(word 3,$(CORE_AREA)) $(word 4,$(CORE_AREA))
+endif
 
 # Floorplan: scan swap, macros, pin sides, grid
 export POST_FLOORPLAN_TCL = $(WFM_ROOT)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(WFM_ROOT)/flow/bosten_wfm/macros.tcl
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
+export TAPCELL_TCL = $(WFM_ROOT)/flow/bosten_wfm/tapcell.tcl
 export POST_MACRO_PLACE_TCL = $(WFM_ROOT)/flow/bosten_wfm/pins.tcl
 # The left edge's ports on M4 alone: the M6 supply straps reach the die's
 # edges, and run top-9's pin placer put scan_out[11] and scan_out[12] on M6

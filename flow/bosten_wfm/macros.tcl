@@ -39,8 +39,12 @@ if { [dict size $partitions] != 4 || [dict size $pool] != 6 } {
 set step $::env(WFM_PARTITION_STEP)
 set sample_width [ord::dbu_to_microns [[[dict get $partitions 0] getMaster] getWidth]]
 set pitch [wfm_snap_up [expr { $sample_width + $gap }] $step]
+# The partitions stand above a band of WFM_BAND_ROWS rows for the PHY-side
+# port buffers, WFM_BAND_CLEARANCE clear of its top rail
+# (flow/bosten_wfm/config.mk)
 set x [wfm_snap_up $core_left $step]
-set bottom [wfm_snap_up $core_bottom 0.048]
+set band_top [expr { $core_bottom + $::env(WFM_BAND_ROWS) * 0.27 }]
+set bottom [wfm_snap_up [expr { $band_top + $::env(WFM_BAND_CLEARANCE) }] 0.048]
 set strip_bottom $core_bottom
 foreach channel {0 1 2 3} {
   set inst [dict get $partitions $channel]

@@ -87,11 +87,13 @@ dict for {channel names} $channel_pins {
     -region bottom:[ord::dbu_to_microns [$box xMin]]-[ord::dbu_to_microns [$box xMax]]
 }
 
-# Leave every net from a PHY-side port straight to partition pins unbuffered.
-# Port and repair buffers find no row under a partition, so they would stand
-# in the strip above it and pull each PHY bit up over the partition and back.
-# Clock nets are left to the tree builder. Scan nets from the left edge stay
-# free, because shift hold into the partitions needs buffers on them.
+# Keep every net from a PHY-side port straight to partition pins out of the
+# port and repair buffering of placement, which would put the buffers in the
+# strip above the partition and pull each PHY bit up over it and back. Each
+# gets one buffer at its port, in the band of rows under the partitions, once
+# the ports are placed (flow/bosten_wfm/pre_resize.tcl); the link clock ports
+# too. Scan nets from the left edge stay free, because shift hold into the
+# partitions needs buffers on them.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -117,5 +119,5 @@ foreach bterm [$block getBTerms] {
     incr direct
   }
 }
-puts "nets from PHY-side ports straight to partitions, left unbuffered: $direct"
+puts "nets from PHY-side ports straight to partitions, kept for the band buffers: $direct"
 
