@@ -68,3 +68,23 @@ if { [file exists $::env(WFM_ECO_HOLD_QUERY)] } {
 close $out
 puts "eco_hold_find: $mode: $count endpoints under $target ps of hold, setup of $queried more"
 report_worst_slack -min -digits 1
+
+# Pins over their slew limit at each corner, when the ECO asks for them
+# (flow/common/eco_hold.tcl, slew repeaters)
+if { [info exists ::env(WFM_ECO_SLEW_LIST)] && $::env(WFM_ECO_SLEW_LIST) ne "" } {
+  source [file join $::env(WFM_ROOT) flow/common/eco_common.tcl]
+  set out [open $::env(WFM_ECO_SLEW_LIST) w]
+  foreach scene [sta::scenes] {
+    set names [eco_slew_pins $scene]
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      set slew ""
+      if { $pin ne "" } {
+        set slew [format %.1f [get_property $pin slew_max]]
+      }
+      puts $out [list $name $scene $slew]
+    }
+    puts "eco_hold_find: $mode: [llength $names] pins over their slew limit at $scene"
+  }
+  close $out
+}

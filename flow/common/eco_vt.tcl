@@ -305,23 +305,18 @@ proc eco_clock_rounds { kind } {
 
 eco_clock_rounds setup
 
-# Slew at the slow corner
+# Slew at both corners
 # The router's wires stay as they are, so a faster flavour of a net's driver
 # is the one change that sharpens its edges. Drivers of nets over their slew
 # limit go one step faster, under the hold guard and the SL share; a net
 # driven from a port has no driver to swap. On run top-9, 72 pins missed the
-# 320 ps limit at SS after routing, most of them between 320 and 420 ps.
+# 320 ps limit at SS after routing, most of them between 320 and 420 ps. On
+# run top-12, with the rounds at SS alone, sign-off found 13 pins of the pool
+# over the limit at FF (up to 328.6 ps), so both corners are read.
 proc eco_slew_drivers { scene } {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -scenes $scene -max_count 100000 -no_line_splits
-  set text [sta::redirect_string_end]
+  set names [eco_slew_pins $scene]
   set drivers [dict create]
-  set count 0
-  foreach line [split $text "\n"] {
-    if { ![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> name] } {
-      continue
-    }
-    incr count
+  foreach name $names {
     set pin [sta::find_pin $name]
     if { $pin eq "" || $pin eq "NULL" } {
       continue
@@ -335,18 +330,22 @@ proc eco_slew_drivers { scene } {
       }
     }
   }
-  return [list $count [dict values $drivers]]
+  return [list [llength $names] [dict values $drivers]]
 }
 
 set swapped_slew 0
 for { set round 1 } { $round <= $max_rounds } { incr round } {
-  lassign [eco_slew_drivers $slow] count drivers
   set done 0
-  foreach inst $drivers {
-    incr done [eco_step $inst $faster SL slack_min $hold_guard]
+  foreach scene [list $slow $fast] {
+    lassign [eco_slew_drivers $scene] count drivers
+    set swaps 0
+    foreach inst $drivers {
+      incr swaps [eco_step $inst $faster SL slack_min $hold_guard]
+    }
+    incr done $swaps
+    record [format "eco_vt: slew round %d, %d pins over their limit at %s, %d drivers faster" $round $count $scene $swaps]
   }
   incr swapped_slew $done
-  record [format "eco_vt: slew round %d, %d pins over their limit at %s, %d drivers faster" $round $count $slow $done]
   if { $done == 0 } {
     break
   }
