@@ -8,10 +8,11 @@ unset_case_analysis [get_ports test_mode]
 
 # PHY-side port buffers in the band of rows under the partitions
 # (flow/bosten_wfm/config.mk). Every port on the die's bottom edge meets a
-# partition's pin. Where nothing else is on its net (the PHY ports and the
-# link clocks), the net gets one buffer at the port: BUFx2 on data,
-# BUFx4 in the clock cells' LVT on the link clocks. The buffer and the data
-# nets on either side of it are kept from later repair, as the net was before.
+# partition's pin. Where nothing else is on a PHY port's net, the net gets one
+# LVT BUFx2 at the port (39 ps at SS in R on top-14's placement), and the
+# buffer and the nets on either side of it are kept from later repair, as the
+# net was before. The link clock ports stay unbuffered, since a buffer there
+# adds its delay to every transmit path and to the lclk insertion.
 # lclk_rst_n also reaches the link reset synchronizer in the strip above the
 # partitions: its port buffer from placement moves into the band at its port,
 # so that the branch into the partition is short. The rows are taken in turn
@@ -48,6 +49,7 @@ foreach bterm [$block getBTerms] {
 
 set inserted 0
 set moved 0
+set clocks 0
 set index 0
 foreach entry [lsort -integer -index 0 $bottom_ports] {
   lassign $entry port_x bterm
@@ -62,16 +64,13 @@ foreach entry [lsort -integer -index 0 $bottom_ports] {
       set partition_only 0
     }
   }
-  if { $partition_only } {
-    if { [regexp {^lclk_(hi|lo)[0-3]$} $name] } {
-      set cell BUFx4_ASAP7_75t_L
-      set keep_nets 0
-    } elseif { [regexp {^phy[0-3]_} $name] } {
-      set cell BUFx2_ASAP7_75t_R
-      set keep_nets 1
-    } else {
+  if { $partition_only && [regexp {^lclk_(hi|lo)[0-3]$} $name] } {
+    incr clocks
+  } elseif { $partition_only } {
+    if { ![regexp {^phy[0-3]_} $name] } {
       error "band buffers: port $name meets only a partition and has no buffer rule"
     }
+    set cell BUFx2_ASAP7_75t_L
     set width [[[ord::get_db] findMaster $cell] getWidth]
     set x [expr { [$core xMin] + round(($port_x - $width / 2 - [$core xMin]) / double($site_width)) * $site_width }]
     set x [expr { min(max($x, [$core xMin]), [$core xMax] - $width) }]
@@ -80,11 +79,9 @@ foreach entry [lsort -integer -index 0 $bottom_ports] {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $row_y]] \
       -buffer_name band_buf_ -net_name band_net_]]
     $buffer setDoNotTouch 1
-    if { $keep_nets } {
-      foreach iterm [$buffer getITerms] {
-        if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "SIGNAL" } {
-          [$iterm getNet] setDoNotTouch 1
-        }
+    foreach iterm [$buffer getITerms] {
+      if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "SIGNAL" } {
+        [$iterm getNet] setDoNotTouch 1
       }
     }
     incr inserted
@@ -115,4 +112,4 @@ foreach entry [lsort -integer -index 0 $bottom_ports] {
     error "band buffers: port $name on the bottom edge has no buffer rule"
   }
 }
-puts "band buffers: $inserted inserted, $moved port buffers moved into the band, [llength $bottom_ports] bottom-edge ports"
+puts "band buffers: $inserted inserted, $moved port buffers moved into the band, $clocks link clock ports left alone, [llength $bottom_ports] bottom-edge ports"
