@@ -133,7 +133,7 @@ foreach row [$block getRows] {
   }
 }
 verdict [expr { $intrusions == 0 }] "rows clear of macro halos" \
-  "$intrusions rows within $halo_x x $halo_y um"
+  "$intrusions rows within $halo_x x $halo_y um ($band_clearance um under partitions)"
 if { [regexp {^3_(place|5)} $stage] } {
   set intrusions 0
   foreach inst [$block getInsts] {
