@@ -64,7 +64,11 @@ export WFM_SIZE_FILE = $(WORK_HOME)/size.mk
 # partition's pin then gets its buffer at the die's edge
 # (flow/bosten_wfm/pre_resize.tcl).
 export WFM_CORE_BOTTOM = 0.270
-export WFM_BAND_ROWS = 3
+# Seven rows, because the partition's PHY pins stand up to 34 to a 1.35 um
+# stretch of its edge. With three rows (run top-15) detailed placement moved
+# the buffers a median 2.9 um and up to 8.5 um from their ports, and global
+# routing overflowed on the jogs (4,184).
+export WFM_BAND_ROWS = 7
 export WFM_BAND_CLEARANCE = 0.3
 ifneq ($(words $(CORE_AREA)),0)
 export CORE_AREA := $(word 1,$(CORE_AREA)) $(WFM_CORE_BOTTOM) $(word 3,$(CORE_AREA)) $(word 4,$(CORE_AREA))
