@@ -119,8 +119,9 @@ Outline and pins
 
 The top's die is 184.086 x 192.780 um (run top-7 and later, *Bosten-WFM
 plan*, section Measured counts). The four partitions, each 43.146 x 125.010 um,
-stand in a row along the bottom edge with ``u_chan0`` on the left and 3.078 um
-between them. The top logic and the pool fill the strip above them.
+stand in a row 2.496 um above the bottom edge with ``u_chan0`` on the left and
+3.078 um between them. A band of seven rows under them holds the PHY port
+buffers. The top logic and the pool fill the strip above them.
 
 .. list-table::
    :header-rows: 1
@@ -147,8 +148,10 @@ between them. The top logic and the pool fill the strip above them.
 Each group is spread along its part of the edge in slots of about 5 um in
 name order. The signal pins lie on M3 and M5 on the top and bottom edges and
 on M4 on the left edge. The exact positions are in the LEF abstract. The PHY
-pins of each partition lie right above the die's PHY ports, and the top has no
-buffer on the nets between them, so each channel faces its own PHY.
+pins of each partition lie right above the die's PHY ports, and each PHY port
+has one BUFx2 at the top, in the band beside the port, so each channel faces
+its own PHY through one buffer. The link clock ports reach the partitions'
+pins with no buffer.
 
 The block routes on M1 to M7, and you may route over it on M8 and above. The
 partitions route on M1 to M5, and the top crosses them on M6 and M7.
@@ -173,7 +176,7 @@ the slow corner. Its grid has the following layers.
    * - M5
      - 0.12
      - 4.32
-     - Over the top's rows, stopping 1 um above each partition, and each partition's own straps over its full height
+     - Over the top's rows, stopping 1 um above and 0.3 um below each partition, and each partition's own straps over its full height
    * - M6
      - 0.288
      - 5.4

@@ -856,9 +856,17 @@ Die
 ~~~
 
 The four partitions sit in a row along the bottom edge, ``u_chan0`` on the left,
-each flush with the bottom so that its PHY pins lie right above the die's PHY
-ports. The channels between partitions are plain and 2 to 4 um wide, never over
-12 um. The top logic and the pool fill the 53 um strip above.
+so that each one's PHY pins lie right above the die's PHY ports. The channels
+between partitions are plain and 2 to 4 um wide, never over 12 um. The top
+logic and the pool fill the strip above.
+
+Under the partitions lies a band of seven rows, 1.89 um tall, that holds one
+buffer for every PHY port, since a port must not meet the partition's pin
+directly. The core starts 0.27 um above the die's bottom edge, and the
+partitions stand 0.3 um above the band, at y = 2.496 um. Seven rows are needed
+because a partition's PHY pins stand up to 34 to a 1.35 um stretch of its edge,
+and a buffer is 0.27 um wide. The die keeps its size, and the strip loses the
+band's height.
 
 Top strip
 ~~~~~~~~~
