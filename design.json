@@ -127,7 +127,8 @@
       "+test=reset_lclk",
       "+test=reset_cold",
       "+test=idle",
-      "+test=scan"
+      "+test=scan",
+      "+test=wake"
     ]
   },
   "spec": "doc/interface.rst",

@@ -424,6 +424,14 @@ release offered while the gate is closed wakes it, and is accepted a few
 cycles later. The free-running branch keeps the AHB slave, the wake logic and
 the reset synchronizers clocked.
 
+A channel's link side stops while its lclk root gates are closed. Work that
+reaches it from the fclk side, such as a ``CHRATE`` write, first opens the
+gates through a two-stage synchronizer and the gate enable register on the
+raw PHY clock. On a sleeping channel, ``phy<c>_tx_half`` therefore changes at
+least three cycles of the clock in use later after a rate write than on a
+channel that is awake. No port shows the gates themselves, so this delay is
+how a test sees that they closed.
+
 Test
 ----
 

@@ -443,6 +443,7 @@ module wfm_tb;
   endfunction
 
   bit chan_half[CHANNELS];
+  real ahb_done_ns = 0.0;
 
   task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, input int max_waits);
@@ -475,6 +476,7 @@ module wfm_tb;
       end
     end
     rdata = hrdata;
+    ahb_done_ns = $realtime;
     if (write && address == ADDR_CTRL)
       note_gate(wdata[0]);
     if (hresp)
@@ -1759,6 +1761,95 @@ module wfm_tb;
     check_quiet_registers();
   endtask
 
+  // time a rate write from the end of its AHB transfer to the change of phy_tx_half
+  task automatic timed_switch(int channel, bit half, output real taken_ns);
+    real change_ns;
+    wait_cycles($urandom_range(17, 0));
+    set_rate(channel, half, 0);
+    change_ns = -1.0;
+
+    // phy_tx_half changes on an edge of the new clock, and every lclk_lo edge is also an lclk_hi edge
+    for (int edges = 0; edges < 400 && change_ns < 0.0; edges++) begin
+      @(posedge lclk_hi[channel]);
+      #0.001;
+      if (tx_half[channel] == half)
+        change_ns = $realtime - 0.001;
+    end
+    if (change_ns < 0.0)
+      fail($sformatf("channel %0d: phy_tx_half still %0d 400 ns after the rate write", channel, tx_half[channel]));
+    taken_ns = change_ns - ahb_done_ns;
+  endtask
+
+  // A sleeping channel's lclk root gates are closed, so a rate switch there starts only after the wake has
+  // passed the synchronizer and the gate enable register. An awake channel, kept so by a marker whose ack
+  // the remote holds back, starts at once. Both are timed on every channel at both rates.
+  task automatic run_wake();
+    string rate_names[2] = '{"full", "half"};
+    real awake_most[CHANNELS][2];
+    real asleep_least[CHANNELS][2];
+    real taken;
+    $display("[%0.3f ns] wake: rate switches on awake and on sleeping channels", $realtime);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int r = 0; r < 2; r++) begin
+        awake_most[c][r] = 0.0;
+        asleep_least[c][r] = 1.0e6;
+      end
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int turn = 0; turn < 2; turn++) begin
+        int markers_before;
+
+        // hold back the ack of one marker to keep the channel awake
+        ack_hold[c] = 1;
+        markers_before = remote_markers[c];
+        release_units.push_back(turn);
+        begin
+          real deadline;
+          deadline = $realtime + 1000.0;
+          while (remote_markers[c] == markers_before && $realtime < deadline)
+            @(negedge fclk);
+          if (remote_markers[c] == markers_before)
+            fail($sformatf("test setup: no marker reached the remote die on channel %0d", c));
+        end
+        for (int r = 0; r < 2; r++) begin
+          wait_ns(40.0);
+          timed_switch(c, r == 0, taken);
+          $display("[%0.3f ns] channel %0d awake: from %s rate in %0.3f ns", $realtime, c, rate_names[r], taken);
+          if (taken > awake_most[c][r])
+            awake_most[c][r] = taken;
+        end
+        ack_hold[c] = 0;
+        wait_delivered(1000.0);
+
+        // switch again from sleep
+        for (int r = 0; r < 2; r++) begin
+          wait_asleep(1500.0);
+          wait_ns(40.0);
+          timed_switch(c, r == 0, taken);
+          $display("[%0.3f ns] channel %0d asleep: from %s rate in %0.3f ns", $realtime, c, rate_names[r], taken);
+          if (taken < asleep_least[c][r])
+            asleep_least[c][r] = taken;
+        end
+      end
+    end
+
+    // A sleeping switch is at least three cycles of the clock in use later than an awake one at the same
+    // phase. The samples meet that clock at different phases, which moves each side by up to one cycle, so
+    // the fastest sleeping switch must still come a cycle after the slowest awake one.
+    for (int c = 0; c < CHANNELS; c++)
+      for (int r = 0; r < 2; r++) begin
+        real cycle_ns;
+        cycle_ns = (r == 0) ? 1.0 : 2.0;
+        $display("[%0.3f ns] channel %0d from %s rate: slowest awake switch %0.3f ns, fastest sleeping switch %0.3f ns",
+                 $realtime, c, rate_names[r], awake_most[c][r], asleep_least[c][r]);
+        if (asleep_least[c][r] < awake_most[c][r] + cycle_ns)
+          fail($sformatf("channel %0d: a rate switch from %s rate starts as soon asleep as awake (%0.3f ns against %0.3f ns), so its lclk root gates stayed open while idle",
+                         c, rate_names[r], asleep_least[c][r], awake_most[c][r]));
+      end
+    drain(2000.0);
+    check_quiet_registers();
+  endtask
+
   // Test mode: scan_clk drives every clock tree, so after a cold reset each channel sends its SYNC
   // flit on scan_clk. The PHY model samples on lclk, so it is set aside for this part.
   task automatic run_scan();
@@ -1890,6 +1981,7 @@ module wfm_tb;
       "reset_cold": run_reset_cold();
       "idle": run_idle();
       "scan": run_scan();
+      "wake": run_wake();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
