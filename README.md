@@ -62,7 +62,7 @@ estimates.
 | Gray pointer bit-to-bit skew | 400 ps | at most 115.2 ps at SS | `make check-gray-skew` |
 | Static IR drop | 3% (1.0% partition, 2.0% top) | partition 0.73% (signoff-4); top 0.88% VDD, 1.02% VSS (signoff-top-12c, passes); estimates | signoff on route-4 and top-12 |
 | Coverage, lines and branches | 90% | top 99.9% / 99.4%, partition 99.7% / 99.4% | `runs/bench.rst` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 17, partition 26 / 18 | `runs/bench.rst` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 19, partition 26 / 20 | `runs/bench.rst` |
 | Cells | about 21,000 a partition, 17,000 top | 8,015 and 22,307 at synthesis (EPOCHS = 8), top 22,986 with register arrays mapped word by word | `doc/plan.rst`, Measured counts; `runs/top_route_third.rst` |
 
 Rate switch figures for each channel and direction, and what the bench leaves out, are in *Bosten-WFM rate switch results*.
@@ -75,7 +75,7 @@ Closed:
 - Murphi models of the fence protocol (`make model`, outside CI). Both faults
   that the message model found are fixed in the RTL and are bench tests that
   fail without the fix (`runs/bench.rst`, Model counterexamples).
-- Full RTL of both levels, lint-clean, frozen at `6f57a52`; the testbench's ten
+- Full RTL of both levels, lint-clean, frozen at `6f57a52`; the testbench's eleven
   runs pass; coverage and mutants pass at both levels and run in CI.
 - Constraints for `full`, `half` and `shift` at both levels. The PHY budgets
   count from the lclk ports at both levels, since the PHY clocks those ports
