@@ -680,6 +680,66 @@ route. DRC is that of the detailed router, and is empty before routing.
      - 0
      - 1,632.6 um2
      - this table
+   * - route-9
+     - ``wfm_channel``
+     - ``make signoff-chan`` on a new machine at ``ca3a1e1`` (same partition inputs as route-7), 8 threads
+     - +25.3
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 1,632.6 um2
+     - this table
+   * - signoff-9
+     - ``wfm_channel``
+     - ``signoff run`` on route-9 (``--record``, 8 jobs), SIGNOFF PASS, 28 checks, the same figures as signoff-7
+     - +25.3
+     - 0
+     - +8.6
+     -
+     - 0
+     - 1,632.6 um2
+     - this table
+   * - signoff-10
+     - ``wfm_channel``
+     - ``signoff run`` on route-9 with the bench's wake run (``fdce36e``, ``--record``, 4 jobs), SIGNOFF PASS, 28 checks
+     - +25.3
+     - 0
+     - +8.6
+     -
+     - 0
+     - 1,632.6 um2
+     - ``bench.rst``
+   * - top-13
+     - ``bosten_wfm``
+     - ``make signoff-top`` at ``46dbd4b``, lost in detailed routing when the session ended
+     -
+     -
+     -
+     -
+     -
+     -
+     - this table
+   * - top-14
+     - ``bosten_wfm``
+     - ``make signoff-top`` at ``2bab9f0`` (band of three rows, buffers on the PHY and link clock ports), stopped in the tree stage
+     - -185.0 (placement, ideal clocks)
+     -
+     -
+     -
+     -
+     - 26,042 placed cells
+     - ``top_port_buffers.rst``
+   * - top-15
+     - ``bosten_wfm``
+     - ``make signoff-top`` at ``813caa6`` (three rows, PHY ports only), global routing failed (GRT-0116)
+     - +16.7 (tree stage, fclk)
+     -
+     - -2.8 (tree stage)
+     - 4,184
+     -
+     - 26,034 placed cells
+     - ``top_port_buffers.rst``
 
 Function checks (``signoff run --only lock,design,bench,coverage,mutants``):
 
