@@ -131,84 +131,91 @@ record "eco_hold: $added delay cells on [dict size $touched] nets"
 # output port buffer, 353.9 ps at SS), one buffer takes the loads over the
 # limit, half way between the driver and their centre; clock nets are left to
 # the tree. The list comes from a full-mode session on the extracted wires.
+# The step is off unless WFM_ECO_SLEW_REPEATERS is 1. On run top-16 it put 8
+# repeaters on scan_in nets at the strip's left end, and the router then
+# stopped twice on pins of the pool's free-list registers without an access
+# point and did not settle (2,829 and 2,828 violations in its first passes).
+set slew_step [eco_env WFM_ECO_SLEW_REPEATERS 0]
 set slew_cell [eco_env WFM_ECO_SLEW_CELL BUFx4_ASAP7_75t_R]
 set slew_list $::env(RESULTS_DIR)/5_5_eco_slew.txt
 file delete -force $slew_list
-set ::env(WFM_ECO_SLEW_LIST) $slew_list
-set slew_odb $::env(RESULTS_DIR)/5_5_eco_slew.odb
-orfs_write_db $slew_odb
-set ::env(WFM_ECO_HOLD_ODB) $slew_odb
-set ::env(WFM_ECO_HOLD_MODE) full
-set ::env(WFM_ECO_HOLD_SDC) $::env(WFM_ROOT)/flow/sdc/$::env(DESIGN_NAME)/full.sdc
-set ::env(WFM_ECO_HOLD_LIST) $::env(RESULTS_DIR)/5_5_eco_slew_hold.txt
-set ::env(WFM_ECO_HOLD_QUERY) ""
-exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
-  [file join $::env(WFM_ROOT) flow/common/eco_hold_find.tcl] >@ stdout 2>@ stderr
-unset ::env(WFM_ECO_SLEW_LIST)
-file delete -force $slew_odb
-if { ![file exists $slew_list] } {
-  error "eco_hold: the slew session wrote no $slew_list"
-}
-set slew_loads [dict create]
-set stream [open $slew_list]
-while { [gets $stream line] >= 0 } {
-  lassign $line name scene slew
-  set pin [get_pins -quiet $name]
-  if { $pin eq "" } {
-    record "eco_hold: slew, $name ($slew ps at $scene) is a port, left alone"
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  if { $net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch] } {
-    record "eco_hold: slew, $name ($slew ps at $scene) on a clock or kept net, left alone"
-    continue
-  }
-  if { [$iterm isOutputSignal] } {
-    # over the limit at the driver: every load moves behind the repeater
-    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-      dict set slew_loads $net [get_full_name $load] $load
-    }
-  } else {
-    dict set slew_loads $net $name $pin
-  }
-  record "eco_hold: slew, $name at $slew ps ($scene)"
-}
-close $stream
 set slew_added 0
-set micron [$block getDbUnitsPerMicron]
-dict for {net loads} $slew_loads {
-  set driver [$net getFirstOutput]
-  if { $driver ne "NULL" } {
-    lassign [$driver getAvgXY] found driver_x driver_y
-  } elseif { [llength [$net getBTerms]] > 0 } {
-    set box [[lindex [$net getBTerms] 0] getBBox]
-    set driver_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-    set driver_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  } else {
-    record "eco_hold: slew, [$net getName] has no driver, left alone"
-    continue
+if { $slew_step } {
+  set ::env(WFM_ECO_SLEW_LIST) $slew_list
+  set slew_odb $::env(RESULTS_DIR)/5_5_eco_slew.odb
+  orfs_write_db $slew_odb
+  set ::env(WFM_ECO_HOLD_ODB) $slew_odb
+  set ::env(WFM_ECO_HOLD_MODE) full
+  set ::env(WFM_ECO_HOLD_SDC) $::env(WFM_ROOT)/flow/sdc/$::env(DESIGN_NAME)/full.sdc
+  set ::env(WFM_ECO_HOLD_LIST) $::env(RESULTS_DIR)/5_5_eco_slew_hold.txt
+  set ::env(WFM_ECO_HOLD_QUERY) ""
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    [file join $::env(WFM_ROOT) flow/common/eco_hold_find.tcl] >@ stdout 2>@ stderr
+  unset ::env(WFM_ECO_SLEW_LIST)
+  file delete -force $slew_odb
+  if { ![file exists $slew_list] } {
+    error "eco_hold: the slew session wrote no $slew_list"
   }
-  set sum_x 0.0
-  set sum_y 0.0
-  set pins [dict values $loads]
-  foreach load $pins {
-    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
-    set sum_x [expr { $sum_x + $x }]
-    set sum_y [expr { $sum_y + $y }]
+  set slew_loads [dict create]
+  set stream [open $slew_list]
+  while { [gets $stream line] >= 0 } {
+    lassign $line name scene slew
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      record "eco_hold: slew, $name ($slew ps at $scene) is a port, left alone"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch] } {
+      record "eco_hold: slew, $name ($slew ps at $scene) on a clock or kept net, left alone"
+      continue
+    }
+    if { [$iterm isOutputSignal] } {
+      # over the limit at the driver: every load moves behind the repeater
+      foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        dict set slew_loads $net [get_full_name $load] $load
+      }
+    } else {
+      dict set slew_loads $net $name $pin
+    }
+    record "eco_hold: slew, $name at $slew ps ($scene)"
   }
-  set count [llength $pins]
-  set x [expr { ($driver_x + $sum_x / $count) / 2.0 / $micron }]
-  set y [expr { ($driver_y + $sum_y / $count) / 2.0 / $micron }]
-  dict set touched $net 1
-  insert_buffer -buffer_cell $slew_cell -load_pins $pins -location [list $x $y] \
-    -buffer_name eco_slew_$slew_added -net_name eco_slew_net_$slew_added
-  dict set touched [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] 1
-  record [format "eco_hold: slew, [$net getName]: a repeater at (%.1f, %.1f) for %d loads" $x $y $count]
-  incr slew_added
-}
-if { $slew_added > 0 } {
-  detailed_placement
+  close $stream
+  set micron [$block getDbUnitsPerMicron]
+  dict for {net loads} $slew_loads {
+    set driver [$net getFirstOutput]
+    if { $driver ne "NULL" } {
+      lassign [$driver getAvgXY] found driver_x driver_y
+    } elseif { [llength [$net getBTerms]] > 0 } {
+      set box [[lindex [$net getBTerms] 0] getBBox]
+      set driver_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set driver_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    } else {
+      record "eco_hold: slew, [$net getName] has no driver, left alone"
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins [dict values $loads]
+    foreach load $pins {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set count [llength $pins]
+    set x [expr { ($driver_x + $sum_x / $count) / 2.0 / $micron }]
+    set y [expr { ($driver_y + $sum_y / $count) / 2.0 / $micron }]
+    dict set touched $net 1
+    insert_buffer -buffer_cell $slew_cell -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_slew_$slew_added -net_name eco_slew_net_$slew_added
+    dict set touched [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] 1
+    record [format "eco_hold: slew, [$net getName]: a repeater at (%.1f, %.1f) for %d loads" $x $y $count]
+    incr slew_added
+  }
+  if { $slew_added > 0 } {
+    detailed_placement
+  }
 }
 record "eco_hold: $slew_added slew repeaters"
 incr added $slew_added
