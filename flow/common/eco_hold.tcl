@@ -270,8 +270,22 @@ if { $added > 0 } {
 }
 
 # Fill the rows again and write the result
+# global_connect skips cells marked do-not-touch (ODB-0383), which left the
+# supply pins of the PHY port buffers (flow/bosten_wfm/pre_resize.tcl) on no
+# net through run top-16's final stage, so the mark is lifted around it.
 filler_placement $::env(FILL_CELLS)
+set kept {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    lappend kept $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+record "eco_hold: supply pins tied on [llength $kept] do-not-touch cells"
 check_placement -verbose
 close $::eco_report
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
