@@ -14,3 +14,4 @@ release covers.
    design_review
    integration
    rate_switch
+   idle_power

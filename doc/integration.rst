@@ -89,12 +89,12 @@ Note the following limits of the Liberty views:
   SPEF, because by the view hold slack there is too large, by up to 108 ps on
   the partition (``chan_busy``) and 268 ps on the top in shift (run
   handoff-1).
-* The top's ``shift`` views come out about 40 ps optimistic for setup at
-  every port, because ``scan_clk`` reaches the top's test mux on an unbuffered
-  port net of 65.5 fF, which your driver sees in the view as one lumped pin
-  load. Time shift at the top with the netlist and SPEF until that port is
-  buffered. The other views agree with the netlist within 10 ps on the
-  optimistic side and 25 ps on the pessimistic side at every port.
+* The top's ``shift`` views differ from the netlist by up to 44.7 ps on the
+  ``scan_in`` ports, whose port buffers stand about 170 um from the ports
+  (run handoff-2). Time shift at the top with the netlist and SPEF. The other
+  views agree with the netlist within 10 ps on the optimistic side and 25 ps
+  on the pessimistic side at every port but a few at the slow corner, the
+  worst the partition's ``in_data[139]``, 13.2 ps optimistic for input hold.
 * The pool and FIFO macros (``fakeregfile_128x64``, ``fakeregfile_64x64``)
   have a typical Liberty view only, so every timing figure that rests on them
   is an estimate. The block's constraints give them a 10% derate at every

@@ -178,3 +178,33 @@ Not run or not checked
   with status 1, and its log was overwritten before it was read. The script
   was being edited for the driving-cell trial at about that time. In the
   final read-back every session ran to its end.
+
+Views of route-9 and top-16 (run handoff-2)
+-------------------------------------------
+
+``make handoff`` and then ``make check-handoff`` ran on route-9 and top-16 in
+the main checkout (the view scripts as at handoff-1, 2 threads). Each level's
+folder again holds the GDS, the LEF, nine Liberty views, both netlists, the
+SPEF and one SDC a mode. The read-back, with the 10 ps optimistic and 25 ps
+pessimistic bounds, fails 3 of the partition's 20 sessions and 5 of the
+top's::
+
+  FAIL  wfm_channel view full slow input hold by the view   369 ports from -25 to +10 ps, 1 outside,
+        largest difference +13.22 ps (in_data[139] view -122.75 netlist -135.97)
+  FAIL  wfm_channel view shift slow input hold by the view  373 ports from -25 to +10 ps, 1 outside,
+        largest difference -15.82 ps (phy_rx_ack[6] view 300.44 netlist 316.26)
+  FAIL  bosten_wfm view full slow setup by the view         1594 ports from -25 to +10 ps, 2 outside,
+        largest difference -14.18 ps (phy1_tx_data[163] view 473.00 netlist 487.18)
+  FAIL  bosten_wfm view shift slow setup by the view        1642 ports from -25 to +10 ps, 13 outside,
+        largest difference -44.67 ps (scan_in[14] view 9782.15 netlist 9826.82)
+  FAIL  bosten_wfm view shift slow input hold by the view   486 ports from -25 to +10 ps, 9 outside,
+        largest difference +36.52 ps (scan_in[15] view -156.65 netlist -193.17)
+
+The failures are ``full`` and ``half`` at the slow corner at both levels,
+the partition's ``shift`` at the slow corner, and the top's ``shift`` at every
+corner. The top's ``shift`` misses lie on the ``scan_in`` ports, whose port buffers stand about 170 um
+from the ports with up to 651.5 ps of slew at their inputs, the open
+electrical row of signoff-top-16b. The ``scan_clk`` miss of handoff-1 is gone,
+since ``scan_clk`` now has its buffer beside the port. The other ports that
+lie outside the bounds were not traced. Until the ``scan_in`` nets are
+mended, time shift at the top with the netlist and SPEF.

@@ -740,6 +740,66 @@ route. DRC is that of the detailed router, and is empty before routing.
      -
      - 26,034 placed cells
      - ``top_port_buffers.rst``
+   * - top-16
+     - ``bosten_wfm``
+     - ``make top-final`` at ``7ad2b5f`` (band of seven rows), 8 threads; ECO and final stages again at ``dfb67b6`` (slew repeaters off, supply pins of the port buffers tied)
+     - +12.9 (after the ECO)
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 4,516 um2
+     - ``top_route_sixth.rst``
+   * - signoff-top-16
+     - ``bosten_wfm``
+     - ``signoff run`` on top-16's first final database (ECO at ``9752385``), SIGNOFF FAIL: grid and ir (port buffers' supply pins on no net), routing and levels (stale pending rows), electrical open
+     - +12.9
+     - 0
+     - +6.5
+     -
+     - 0
+     -
+     - ``top_route_sixth.rst``
+   * - signoff-top-16b
+     - ``bosten_wfm``
+     - ``signoff run`` on top-16 at ``c6c7230`` (``--record``, 8 jobs), SIGNOFF OPEN: 28 passed, electrical open (slew on 8 ``scan_in`` nets)
+     - +12.9
+     - 0
+     - +6.5
+     -
+     - 0
+     - 4,516 um2
+     - ``top_route_sixth.rst``
+   * - checks-16
+     - ``bosten_wfm``
+     - ``make checks`` on top-16 and route-9 at ``c6c7230``: scan shift, power-up, idle power, utilization, per-partition skew, Gray skew and IR pass (partition IR 0.73% with sign-off's activity); flat shift hold (-36.2 ps at FF in ``u_chan0``) and fclk skew across the hierarchy (136.5 ps at SS) fail
+     -
+     -
+     - -36.2 (flat, shift)
+     -
+     -
+     -
+     - ``top_route_sixth.rst``
+   * - handoff-2
+     - both
+     - ``make handoff`` and ``make check-handoff`` on route-9 and top-16, 2 threads: views built; read-back fails 3 of 20 sessions on the partition and 5 of 20 on the top
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``handoff.rst``
+   * - release-chan-1
+     - ``wfm_channel``
+     - ``signoff run --release`` on route-9 at ``fdce36e`` (4 jobs), SIGNOFF PASS, 29 checks
+     - +25.3
+     - 0
+     - +8.6
+     -
+     - 0
+     - 1,632.6 um2
+     - this table
 
 Function checks (``signoff run --only lock,design,bench,coverage,mutants``):
 
@@ -799,4 +859,16 @@ Function checks (``signoff run --only lock,design,bench,coverage,mutants``):
      - 16 of 16 items
      - 99.7% lines, 99.4% branches, pass
      - 26 of 30 / 18 of 20, pass
+     - ``bench.rst``
+   * - function-5
+     - ``bosten_wfm``
+     - 23 of 23 items, with the wake run
+     - 99.9% lines, 99.4% branches, pass
+     - 30 of 30 / 19 of 20, pass
+     - ``bench.rst``
+   * - function-5
+     - ``wfm_channel``
+     - 17 of 17 items, with the wake run
+     - 99.7% lines, 99.4% branches, pass
+     - 26 of 30 / 20 of 20, pass
      - ``bench.rst``
