@@ -52,7 +52,7 @@ on the fakeregfiles' typical-only models and are estimates.
 | Insertion, fclk at any sink | 600 ps | 576.8 ps at SS, 328.3 ps at FF | checks-16 |
 | Idle standard-cell power against full load | at most 15% | whole design 2.07% (full), 2.21% (half), estimates | checks-16, *Bosten-WFM idle power* |
 | Gray pointer bit-to-bit skew | 400 ps | at most 126.2 ps at SS | checks-16 |
-| Static IR drop | 3% (1.0% partition, 2.0% top) | top 1.13% VDD, 1.35% VSS (signoff-top-16b); partition 0.73% (signoff-4); estimates | sign-off |
+| Static IR drop | 3% (1.0% partition, 2.0% top) | top 1.13% VDD, 1.35% VSS (signoff-top-16b); partition 0.73% VDD, 0.67% VSS (signoff-10, and checks-16 with sign-off's activity); estimates | sign-off, checks-16 |
 | Coverage, lines and branches | 90% | top 99.9% / 99.4%, partition 99.7% / 99.4% | `runs/bench.rst` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 19, partition 26 / 20 | `runs/bench.rst` |
 | Cells | about 21,000 a partition, 17,000 top | 8,015 and 22,970 at synthesis (EPOCHS = 8) | signoff-10, signoff-top-16b |
@@ -84,7 +84,10 @@ Closed:
 - The project's checks on top-16: scan shift (24 chains of 13,574 flops at
   the top, 4 of 1,880 in the partition), the four-state power-up run, idle
   power, utilization and SLVT share, Gray skew, insertion and per-partition
-  skew, and flat timing in `full` and `half`.
+  skew, IR shares (the partition's with sign-off's own activity), and flat
+  timing in `full` and `half`. Each check was seen to fail on a bad input
+  (the `*-fault` targets and the records), the floorplan rules' band
+  clearance too (*Port buffers under the partitions*).
 - Hand-off views of route-9 and top-16 (`make handoff`): GDS, LEF, Liberty
   of every mode at three corners, netlists, SPEF and SDC for both levels.
 - CI (`bash .ci/run`) passed from a clean clone with an empty HOME at
@@ -107,7 +110,6 @@ Open (each stands in `signoff/pending`):
   branch, up to 597 ps, while ingest's write-beat registers arrive at 498 ps
   (tree stage, placement estimates). The free branch balance misses by
   0.4 ps (+20.4 ps against 20 ps).
-- The partition's IR check with sign-off's own activity (see `signoff/pending`).
 - The read-back of the hand-off views (`make check-handoff`) fails 3 of 20
   sessions on the partition and 5 of 20 on the top. The top's `shift` views
   differ from the routed netlist by up to 44.7 ps on the `scan_in` ports (the
@@ -115,6 +117,13 @@ Open (each stands in `signoff/pending`):
   just outside the tolerance (a view at most 10 ps more optimistic and at most
   25 ps more pessimistic than the netlist), the partition's `in_data[139]` by
   3.2 ps.
+- No clean-checkout `make signoff` was run at this commit. Route-9 and top-16
+  were built with `make` targets in the main checkout on a new machine (the
+  partition with `make signoff-chan` at `ca3a1e1`, the top with
+  `make top-final` at `7ad2b5f`), and the top's ECO and final stages ran again
+  at `9752385` and `dfb67b6`. The flow's inputs up to routing are unchanged
+  since `7ad2b5f` and the ECO scripts since `dfb67b6`, so a clean rebuild at
+  this commit should give top-16 again, but that was not run.
 - Five mutant survivors are argued, not killed or proved (7, 9, 10, 17 and 92,
   `runs/bench.rst`), and release 1.0 is not made, since the top is not signed
   off.
