@@ -91,7 +91,7 @@ Closed:
 - Hand-off views of route-9 and top-16 (`make handoff`): GDS, LEF, Liberty
   of every mode at three corners, netlists, SPEF and SDC for both levels.
 - CI (`bash .ci/run`) passed from a clean clone with an empty HOME at
-  `aa89a63` (7 steps, 0 failed, about 16 minutes).
+  `aa89a63` and again at `378e92d` (7 steps, 0 failed, about 16 minutes).
 
 Open (each stands in `signoff/pending`):
 - Electrical at the top: the 8 `scan_in` port buffers stand in the band under
