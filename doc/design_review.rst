@@ -62,7 +62,7 @@ table records. Open means that nothing covers the case yet.
      - medium
      - The free-running ``fclk`` branch (AHB, wake) arrived at about 200 ps and the gated branch at about 500 ps. The AHB port registers were 246 ps early against a 47 ps window, with about 300 ps of skew into gated logic against the 100 ps cap.
      - Free branch built from the same cells (a clock gate tied on) and balanced to the gated branch's mean within 20 ps at SS and FF.
-     - On run top-6 the flow left the free branch untimed (the kit's ICG view) and the tree builder padded it 300 ps late: sign-off failed the AHB output budget (``hrdata`` -134 ps) and port-register skew (``u_regs`` up to 316 ps after the mean). The tree stage now rebuilds the free branch to the gated registers' mean. On run top-7 the free branch's mean is 564.5 ps against 573.7 ps (estimated wires), ``hrdata`` meets its budget, and port-register skew is down to 98 ps at SS (``u_release/input_valid_q``, 45 of 524 registers over the 47 ps window). On run top-10 sign-off's port-register skew passes, and ``make check-skew`` puts fclk skew across the hierarchy at 99.0 ps at SS (target 100) with the free branch 7.1 ps from the gated mean (``runs/top_route_fourth.rst``)
+     - On run top-6 the flow left the free branch untimed (the kit's ICG view) and the tree builder padded it 300 ps late: sign-off failed the AHB output budget (``hrdata`` -134 ps) and port-register skew (``u_regs`` up to 316 ps after the mean). The tree stage now rebuilds the free branch to the gated registers' mean. On run top-7 the free branch's mean is 564.5 ps against 573.7 ps (estimated wires), ``hrdata`` meets its budget, and port-register skew is down to 98 ps at SS (``u_release/input_valid_q``, 45 of 524 registers over the 47 ps window). On run top-10 sign-off's port-register skew passes, and ``make check-skew`` puts fclk skew across the hierarchy at 99.0 ps at SS (target 100) with the free branch 7.1 ps from the gated mean (``runs/top_route_fourth.rst``). On run top-16 the skew across the hierarchy is 136.5 ps at SS and the free branch +20.4 ps from the gated mean, both over their targets, while sign-off's port-register skew passes (``runs/top_route_sixth.rst``); open
    * - R9
      - low
      - Waking the lclk tree from the FIFO pointer added 2 lclk (7.9 of 8), and a write arriving while asleep had no defined start of count.
@@ -72,7 +72,7 @@ table records. Open means that nothing covers the case yet.
      - note
      - The top's 2.0% IR share may be tight, with 36 macros at 3 mW on about 0.04 mm2 (about 2.7 W/mm2). Not shown, because the feed into the top's grid was not fixed.
      - Kept. The split is checked at the first power grid run before it is relied on.
-     - Sign-off's ir check passes at the partition, and ``make check-ir`` holds the split of 1.0% and 2.0%. The top on run top-6: 3.88% in sign-off and 2.17% in ``make check-ir``; on run top-7, with M7 straps every 6 um, 3.02% in sign-off, over its 2.0% share, and the same on top-10 (1.79% in ``make check-ir``); open
+     - Sign-off's ir check passes at the partition, and ``make check-ir`` holds the split of 1.0% and 2.0%. The top on run top-6: 3.88% in sign-off and 2.17% in ``make check-ir``; on run top-7, with M7 straps every 6 um, 3.02% in sign-off, over its 2.0% share, and the same on top-10 (1.79% in ``make check-ir``). On run top-16 sign-off reads 1.13% (VDD) and 1.35% (VSS) at the top and ``make check-ir`` holds both levels' sums under 3% (``runs/top_route_sixth.rst``); estimates, closed
    * - C1
      - high
      - One ack word can ack several markers, so the acked count can jump by more than one per lclk cycle. A Gray crossing of that count changes several bits in one edge, and the ``fclk`` side can read a false count.
@@ -122,7 +122,7 @@ table records. Open means that nothing covers the case yet.
      - medium
      - A tolerance of 15 ps against a shift hold margin of 15 ps leaves nothing for the 5% derates on the roughly 300 ps of delivery that each pin does not share with the other (about 30 ps at SS), nor for the change from estimated to routed wires. A crossing path would then see up to 45 ps where the partition repaired for 15.
      - The partition's shift hold repair takes a second and a third pass with ``scan_clk`` on its ``scan_clk`` pin moved early and then late by the tolerance plus that derate allowance, as source latency in the repair session only, so that only the paths between the two trees gain the margin. The routed top is judged by flat timing, not by the tree stage's estimate.
-     - ``make check-flat-timing-top`` (shift at SS and FF)
+     - ``make check-flat-timing-top`` (shift at SS and FF): fails on run top-16, -36.2 ps at FF inside ``u_chan0``, where after routing the ``scan_clk`` pin sees the clock about 74 ps after the ``fclk`` pin (``runs/top_route_sixth.rst``); open
    * - S3
      - medium
      - Counting only the PHY outputs' shift budgets from the ``scan_clk`` port left ``scan_out``, which the tester samples at the die's edge as well, and the inputs at the registers' mean arrival without a reason.
