@@ -130,7 +130,7 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(STAGE) $(TOP_WORK)/place.stamp $(TOP_RESULTS)/3_place.odb \
 	  $(TOP_WORK)/floorplan.stamp $(PLACE_SCRIPTS) $(PLACE_REPORTS) \
-	  $(addprefix $(CURDIR)/flow/bosten_wfm/,place_ports.tcl pre_resize.tcl) -- \
+	  $(addprefix $(CURDIR)/flow/bosten_wfm/,place_ports.tcl pre_resize.tcl strip_row.tcl) $(CURDIR)/flow/common/supply_tie.tcl -- \
 	  bash -c "$(TOP_ORFS) do-place && \
 	    env QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=3_picture && \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/place_report.tcl RUN_LOG_NAME_STEM=3_figures"
@@ -197,7 +197,7 @@ $(1)-final: $(1)-$(if $(8),eco,route)
 endef
 
 $(eval $(call late_stages,chan,$(CHAN_WORK),$(CHAN_RESULTS),CHAN_LATE_ORFS,$(addprefix $(CURDIR)/flow/wfm_channel/,cts_prepare.tcl config.mk)))
-$(eval $(call late_stages,top,$(TOP_WORK),$(TOP_RESULTS),TOP_LATE_ORFS,$(addprefix $(CURDIR)/flow/bosten_wfm/,cts_prepare.tcl cts_repair.tcl setup_after_shift.tcl scan_clock.tcl config.mk) $(CURDIR)/flow/common/clock_chain.tcl,$(CURDIR)/flow/bosten_wfm/grt_layers.tcl,$(CURDIR)/flow/bosten_wfm/setup_after_shift.tcl,eco))
+$(eval $(call late_stages,top,$(TOP_WORK),$(TOP_RESULTS),TOP_LATE_ORFS,$(addprefix $(CURDIR)/flow/bosten_wfm/,cts_prepare.tcl cts_repair.tcl fclk_trim.tcl setup_after_shift.tcl scan_clock.tcl strip_row.tcl config.mk) $(CURDIR)/flow/common/clock_chain.tcl,$(CURDIR)/flow/bosten_wfm/grt_layers.tcl,$(CURDIR)/flow/bosten_wfm/setup_after_shift.tcl,eco))
 
 # The top's ECO on the routed database: threshold-voltage swaps on the paths
 # that extracted timing still fails, with no wire moved (flow/common/eco_vt.tcl).
@@ -206,7 +206,7 @@ $(eval $(call late_stages,top,$(TOP_WORK),$(TOP_RESULTS),TOP_LATE_ORFS,$(addpref
 # A second session then gives the hold misses that the swaps leave a delay
 # cell each and routes the nets that change (flow/common/eco_hold.tcl).
 ECO_SCRIPTS = $(addprefix $(CURDIR)/flow/common/,eco_vt.tcl eco_extract.tcl eco_common.tcl slack.tcl clock_chain.tcl \
-  eco_hold.tcl eco_hold_find.tcl shift_case.tcl)
+  eco_hold.tcl eco_hold_find.tcl shift_case.tcl supply_tie.tcl)
 
 .PHONY: top-eco
 top-eco: top-route

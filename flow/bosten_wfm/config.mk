@@ -133,5 +133,14 @@ include $(WFM_ROOT)/flow/common/late.mk
 # Repair after the tree with the kit's delay cells for hold (cts_repair.tcl
 # here, which then runs the shared one)
 export POST_CTS_TCL = $(WFM_ROOT)/flow/bosten_wfm/cts_repair.tcl
+# Clock adjustments after the tree (flow/bosten_wfm/cts_repair.tcl and
+# flow/bosten_wfm/fclk_trim.tcl), in ps of late arrival at SS on placement
+# estimates: gated branches later than the gated registers' mean by more than
+# the ceiling lose delay buffers, as long as they stay no earlier than the
+# mean less the floor. The partitions' SRAM clocks take fclk about 75 ps
+# before the top's mean after routing (top-16), and flat fclk skew has 100 ps.
+export WFM_FCLK_TRIM_CEILING = 15
+export WFM_FCLK_TRIM_FLOOR = 60
+export WFM_FREE_BRANCH_LEAD = 20
 # Shift session after the tree: scan_clk's own distribution to the partitions
 export WFM_SHIFT_PREPARE = $(WFM_ROOT)/flow/bosten_wfm/scan_clock.tcl

@@ -87,6 +87,7 @@ foreach net [$block getNets] {
 puts "cts_repair: $split_nets leaf nets split, $group_buffers buffers added"
 
 source $::env(WFM_ROOT)/flow/common/clock_chain.tcl
+source $::env(WFM_ROOT)/flow/bosten_wfm/fclk_trim.tcl
 
 # Hold with the kit's delay cells
 # Most of the top's hold buffers sit on scan-in pins, where one register's
@@ -116,30 +117,14 @@ if { [info commands orfs_repair_timing_helper] eq "" } {
 # routed top that put the AHB slave's registers 300 ps after the gated ones, so
 # hold failed on scan hops into them and their port budgets missed. The chain
 # is rebuilt here to the gated registers' mean arrival at the slow corner,
-# within 20 ps, before the constraints are read again and timing is repaired.
+# less WFM_FREE_BRANCH_LEAD, before the constraints are read again and timing
+# is repaired. The lead is there because these estimates read the gated
+# tree's long wires later than routing does and the free branch's short chain
+# about as routed: run top-16 matched the two means within 2 ps here and
+# ended +20.4 ps apart at SS after routing (target 20 ps).
 proc wfm_clock_sinks { iterm } {
-  set sinks {}
-  set net [$iterm getNet]
-  if { $net eq "NULL" } {
-    return $sinks
-  }
-  foreach load [$net getITerms] {
-    if { ![$load isInputSignal] } {
-      continue
-    }
-    set inst [$load getInst]
-    set master [[$inst getMaster] getName]
-    if { [regexp {^(DFF|SDF)} $master] } {
-      lappend sinks [get_pins [$inst getName]/[[$load getMTerm] getName]]
-    } elseif { [regexp {^(BUF|INV|ICG|HB)} $master] } {
-      foreach output [$inst getITerms] {
-        if { [$output isOutputSignal] } {
-          lappend sinks {*}[wfm_clock_sinks $output]
-        }
-      }
-    }
-  }
-  return $sinks
+  lassign [wfm_trim_sinks $iterm] names
+  return [lmap name $names { get_pins $name }]
 }
 
 proc wfm_mean_arrival { pins } {
@@ -151,9 +136,9 @@ proc wfm_mean_arrival { pins } {
 }
 
 # Rebuild the delay chain ahead of one clock pin: remove the tree builder's
-# delay buffers (delaybuf_*) there, then add BUFx8 cells ahead of the pin until
-# the mean arrival of SINKS reaches TARGET less 20 ps.
-proc wfm_balance_branch { label inst_name pin_name sinks_proc target_proc } {
+# delay buffers (delaybuf_*) there, then add BUFx8 cells ahead of the pin, as
+# many as bring the mean arrival of SINKS closest to TARGET less LEAD.
+proc wfm_balance_branch { label inst_name pin_name sinks_proc target_proc lead } {
   set block [ord::get_db_block]
   set inst [$block findInst $inst_name]
   if { $inst eq "NULL" } {
@@ -188,18 +173,29 @@ proc wfm_balance_branch { label inst_name pin_name sinks_proc target_proc } {
   lassign [$inst getLocation] x y
   set micron [$block getDbUnitsPerMicron]
   set location [list [expr { double($x) / $micron }] [expr { double($y) / $micron }]]
+  set aim [expr { $target - $lead }]
   set added 0
-  while { $mean < $target - 20.0 } {
+  set last {}
+  while { $mean < $aim } {
     if { $added >= 60 } {
-      error "cts_repair: $label: still [expr { $target - $mean }] ps early after $added buffers"
+      error "cts_repair: $label: still [expr { $aim - $mean }] ps early after $added buffers"
     }
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $inst_name/$pin_name] \
-      -location $location -buffer_name ${label}_delay_$added -net_name ${label}_delay_net_$added
+    set before $mean
+    set last [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $inst_name/$pin_name] \
+      -location $location -buffer_name ${label}_delay_$added -net_name ${label}_delay_net_$added]
     incr added
     estimate_parasitics -placement
     set mean [wfm_mean_arrival $sinks]
+    if { $mean >= $aim && $mean - $aim > $aim - $before } {
+      remove_buffers $last
+      incr added -1
+      estimate_parasitics -placement
+      set mean [wfm_mean_arrival $sinks]
+      break
+    }
   }
-  puts [format "cts_repair: %s: %d buffers added, mean %.1f ps against %.1f ps" $label $added $mean $target]
+  puts [format "cts_repair: %s: %d buffers added, mean %.1f ps against %.1f ps (aim %.1f ps)" \
+    $label $added $mean $target $aim]
   if { $mean > $target + 20.0 } {
     puts "cts_repair: $label: late by [format %.1f [expr { $mean - $target }]] ps even without delay buffers"
   }
@@ -223,7 +219,8 @@ proc wfm_balance_free_branch {} {
   if { [$block findInst u_clk_ctrl/u_free_gate/u_cell] eq "NULL" || [$block findInst u_clk_ctrl/u_root_gate/u_cell] eq "NULL" } {
     error "cts_repair: fclk root gates not found"
   }
-  wfm_balance_branch free u_clk_ctrl/u_free_gate/u_cell CLK wfm_free_sinks wfm_gated_mean
+  wfm_balance_branch free u_clk_ctrl/u_free_gate/u_cell CLK wfm_free_sinks wfm_gated_mean \
+    $::env(WFM_FREE_BRANCH_LEAD)
 }
 
 # The register branch of the gated tree
@@ -259,7 +256,7 @@ proc wfm_icg_mean {} {
   return [wfm_mean_arrival $others]
 }
 proc wfm_balance_regs_branch {} {
-  wfm_balance_branch regs [wfm_regs_root] A wfm_regs_sinks wfm_icg_mean
+  wfm_balance_branch regs [wfm_regs_root] A wfm_regs_sinks wfm_icg_mean 10.0
 }
 
 # SRAM clocks from higher up their branch
@@ -358,6 +355,7 @@ proc repair_timing_helper { args } {
     set_propagated_clock [all_clocks]
     wfm_balance_regs_branch
     wfm_sram_clocks_early
+    wfm_trim_fclk wfm_gated_mean
     wfm_balance_free_branch
     read_sdc $::env(WFM_FLOW_SDC)
     estimate_parasitics -placement

@@ -36,6 +36,87 @@ proc wfm_is_partition_pin { iterm } {
   return [expr { [[[$iterm getInst] getMaster] getName] == "wfm_channel" }]
 }
 
+# Port buffers that global placement left over a partition
+# The partitions' scan and test pins stand on their left edges, 85 to 115 um
+# below the strip, beside channels that hold no rows. On run top-16 global
+# placement put eight scan_in port buffers (and eleven scan_out ones) beside
+# those pins, over the partitions, and detailed placement took them to the
+# band under the partitions, about 170 um from their ports on the left edge:
+# the port's wire then reached 651.5 ps of slew at SS. Each port buffer that
+# stands over a partition, on a net between a port above the partitions and a
+# partition pin, moves here to the strip's lowest row above that pin (the
+# core's left edge at the least), which the wire from the port passes anyway,
+# so that repair sees the wire that the buffer will drive.
+source $::env(WFM_ROOT)/flow/bosten_wfm/strip_row.tcl
+set partitions {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "wfm_channel" } {
+    lappend partitions $inst
+  }
+}
+set strip_box [[wfm_strip_row] getBBox]
+set lifted 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isCore] || [$inst isFixed] } {
+    continue
+  }
+  set inst_box [$inst getBBox]
+  set centre_x [expr { ([$inst_box xMin] + [$inst_box xMax]) / 2 }]
+  set centre_y [expr { ([$inst_box yMin] + [$inst_box yMax]) / 2 }]
+  set over ""
+  foreach partition $partitions {
+    set box [$partition getBBox]
+    if { $centre_x > [$box xMin] && $centre_x < [$box xMax] && $centre_y > [$box yMin] && $centre_y < [$box yMax] } {
+      set over $partition
+    }
+  }
+  if { $over eq "" } {
+    continue
+  }
+  # Its port and the partition pin on its nets
+  set port ""
+  set pin ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      set port $bterm
+    }
+    foreach other [$net getITerms] {
+      if { [wfm_is_partition_pin $other] } {
+        set pin $other
+      }
+    }
+  }
+  if { $port eq "" } {
+    continue
+  }
+  if { [[$port getBBox] yMin] == [$die yMin] } {
+    # a bottom-edge port: the band rules below
+    continue
+  }
+  if { [[$port getBBox] yMin] < [[$over getBBox] yMax] } {
+    error "port buffers: [$inst getName] stands over [$over getName] on port [$port getName], which lies below the strip"
+  }
+  if { $pin eq "" } {
+    error "port buffers: [$inst getName] on port [$port getName] stands over [$over getName] and meets no partition pin"
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set x [expr { $pin_x - [$master getWidth] / 2 }]
+  set x [expr { [$strip_box xMin] + round(($x - [$strip_box xMin]) / double($site_width)) * $site_width }]
+  set x [expr { min(max($x, [$strip_box xMin]), [$strip_box xMax] - [$master getWidth]) }]
+  $inst setLocation $x [$strip_box yMin]
+  puts [format "port buffers: %s (port %s, pin %s/%s) moved from (%.2f, %.2f) to (%.2f, %.2f)" \
+    [$inst getName] [$port getName] [[$pin getInst] getName] [[$pin getMTerm] getName] \
+    [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns [$strip_box yMin]]]
+  incr lifted
+}
+puts "port buffers: $lifted moved from over the partitions to the strip"
+
 set bottom_ports {}
 foreach bterm [$block getBTerms] {
   if { [$bterm getSigType] == "POWER" || [$bterm getSigType] == "GROUND" } {
@@ -113,3 +194,9 @@ foreach entry [lsort -integer -index 0 $bottom_ports] {
   }
 }
 puts "band buffers: $inserted inserted, $moved port buffers moved into the band, $clocks link clock ports left alone, [llength $bottom_ports] bottom-edge ports"
+
+# Tie the new buffers' supply pins now, since every later global_connect
+# skips them (run top-16 left 2,328 of their supply pins on no net until its
+# ECO stage tied them)
+source $::env(WFM_ROOT)/flow/common/supply_tie.tcl
+puts "band buffers: supply pins tied, [wfm_global_connect] do-not-touch cells among them"

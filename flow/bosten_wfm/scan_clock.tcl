@@ -94,51 +94,37 @@ insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads -location $port_
   -buffer_name scan_clk_port -net_name scan_clk_port_net
 
 # Give each partition pin a branch of its own
-# The scan_clk pins sit on the partitions' left edges, 97 um below the strip.
-# Each branch runs down the channel to the left of its partition (u_chan0's
-# down the first channel, whose leaf then reaches across), with a repeater
-# every 35 um or less and a leaf beside the pin. Unbuffered, that wire made the
-# path too slow at FF against the fclk tree, which scales as buffers do.
-set partition_top 0
-foreach partition $::wfm_partitions {
-  set box [[$block findInst $partition] getBBox]
-  set partition_top [expr { max($partition_top, double([$box yMax]) / $micron) }]
-}
+# The scan_clk pins sit on the partitions' left edges, about 97 um below the
+# strip, beside channels that hold no rows. Run top-16 put a repeater every
+# 35 um down the channel and a leaf beside the pin; legalization took them to
+# the nearest rows, the band under the partitions or the strip above, and
+# after routing the leaf stage to u_chan0 took 80.8 ps at FF and its scan_clk
+# pin saw the clock about 74 ps after its fclk pin, where the gaps had been
+# matched within 2 ps on the unlegalized places. Each branch now ends in one
+# strong leaf in the strip's lowest row, above its partition's scan_clk pin
+# (at the core's left edge for u_chan0), which drives the wire down the
+# channel; every cell of the branch then stands where it is timed.
+source $::env(WFM_ROOT)/flow/bosten_wfm/strip_row.tcl
+set strip_box [[wfm_strip_row] getBBox]
+set strip_y [expr { double([$strip_box yMin]) / $micron }]
 set heads {}
 set head_cells {}
 set leaf_cells [dict create]
-set repeater_cells [dict create]
 set branch_cells 0
 foreach partition $::wfm_partitions {
   set iterm [[$block findInst $partition] findITerm scan_clk]
   lassign [wfm_scan_location $iterm 0.0 0.0] pin_x pin_y
-  if { $partition eq "u_chan0" } {
-    set next [[$block findInst u_chan1] getBBox]
-    set channel_x [expr { double([$next xMin]) / $micron - 1.5 }]
-  } else {
-    set channel_x [expr { $pin_x - 1.5 }]
-  }
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $partition/scan_clk] \
-    -location [list $channel_x $pin_y] \
+  set leaf_x [expr { max(double([$strip_box xMin]) / $micron, $pin_x - 1.5) }]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $partition/scan_clk] \
+    -location [list $leaf_x $strip_y] \
     -buffer_name scan_clk_leaf_$partition -net_name scan_clk_leaf_net_$partition
   set cell [wfm_scan_driver $partition scan_clk]
   dict set leaf_cells $partition $cell
-  dict set repeater_cells $partition {}
-  set strip_y [expr { $partition_top + 2.0 }]
-  set steps [expr { int(ceil(($strip_y - $pin_y) / 35.0)) }]
-  for { set step 1 } { $step <= $steps } { incr step } {
-    set y [expr { $pin_y + ($strip_y - $pin_y) * $step / $steps }]
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $cell/A] \
-      -location [list $channel_x $y] \
-      -buffer_name scan_clk_branch_$partition -net_name scan_clk_branch_net_$partition
-    set cell [wfm_scan_driver $cell A]
-    dict lappend repeater_cells $partition $cell
-    incr branch_cells
-  }
+  incr branch_cells
   lappend heads [get_pins $cell/A]
   lappend head_cells $cell
 }
-puts "scan_clock: [llength $heads] branches, $branch_cells repeaters"
+puts "scan_clock: [llength $heads] branches, $branch_cells leaves in the strip at y = [format %.3f $strip_y] um"
 
 # Grow a delay chain at the head of each branch until that partition's mean
 # gap over both corners is closest to zero

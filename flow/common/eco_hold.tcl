@@ -270,22 +270,12 @@ if { $added > 0 } {
 }
 
 # Fill the rows again and write the result
-# global_connect skips cells marked do-not-touch (ODB-0383), which left the
-# supply pins of the PHY port buffers (flow/bosten_wfm/pre_resize.tcl) on no
-# net through run top-16's final stage, so the mark is lifted around it.
+# global_connect skips cells marked do-not-touch (ODB-0383), so the mark is
+# lifted around it (flow/common/supply_tie.tcl), as where the PHY port
+# buffers are made (flow/bosten_wfm/pre_resize.tcl).
 filler_placement $::env(FILL_CELLS)
-set kept {}
-foreach inst [$block getInsts] {
-  if { [$inst isDoNotTouch] } {
-    lappend kept $inst
-    $inst setDoNotTouch 0
-  }
-}
-global_connect
-foreach inst $kept {
-  $inst setDoNotTouch 1
-}
-record "eco_hold: supply pins tied on [llength $kept] do-not-touch cells"
+source $::env(WFM_ROOT)/flow/common/supply_tie.tcl
+record "eco_hold: supply pins tied, [wfm_global_connect] do-not-touch cells among them"
 check_placement -verbose
 close $::eco_report
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
