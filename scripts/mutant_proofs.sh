@@ -42,6 +42,11 @@ run_task tests/cases/lclk_select.sby original PASS 900
 run_task tests/cases/lclk_select.sby mutant7 PASS 900
 run_task tests/cases/lclk_select.sby unlocked FAIL 900
 
+# crossing FIFO write slot, mutant 10
+run_task tests/cases/xfifo_slot.sby original PASS 600
+run_task tests/cases/xfifo_slot.sby mutant10 PASS 600
+run_task tests/cases/xfifo_slot.sby late10 FAIL 840
+
 if [ $status -eq 0 ]; then
   echo "PROOFS PASS"
 else
