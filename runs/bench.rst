@@ -220,11 +220,11 @@ The sign-off's own lines after the change::
      - survives
    * - 10 (partition)
      - Slice 5 of the crossing FIFO writes the next free slot in every cycle.
-     - proof attempted, undecided
-     - survives
+     - formal run ``xfifo_slot`` (the framer never reads a word that the extra write changed, outside resets); no test
+     - survives in the sign-off's count
    * - 17 (partition)
      - ``chan_busy`` ignores outstanding markers.
-     - none
+     - none (no top output changes, and the bench cannot see the partition's ``chan_busy``)
      - survives
    * - 92 (top)
      - A pending marker of channel 3 takes the count of a later epoch.
@@ -282,8 +282,8 @@ Survivors that stay
 
 A probe built each mutated RTL with a monitor of the top's outputs and ran the
 ten earlier runs at seed 1 beside the unmutated RTL. The monitor is not part of
-the bench. What each remaining survivor changes, and why no check taken from
-the specification can fail it:
+the bench. What each remaining survivor changes, and why no run of the bench
+fails on it:
 
 * Mutant 7 changes the outputs in 7 of 10 runs. At a switch to half rate,
   ``phy_tx_half`` rises and traffic resumes one ``lclk_lo`` cycle (2 ns)
@@ -298,14 +298,15 @@ the specification can fail it:
   ``phy_tx_valid`` low.
 * Mutant 10 changes no output in any run. Its extra write lands in the slot
   that the write pointer names, which holds no word still to be read as long
-  as the credit keeps the FIFO from filling. See the formal runs below.
+  as the credit keeps the FIFO from filling. The formal run ``xfifo_slot``
+  below proves this from the end of a reset onwards. The sign-off still counts
+  the mutant as a survivor, because its own check asks for no change under
+  any inputs, and free inputs can overfill the FIFO.
 * Mutant 17 changes no output in any run. At the top, ``chan_busy`` only
   feeds the idle term, and the retire unit is busy while any epoch is in
-  flight, which covers every outstanding marker. By reading the RTL, at the
-  partition's own ports ``chan_busy`` falls up to one ``fclk`` cycle sooner
-  after the last marker returns, after ``mk_return`` has reported it, so the
-  partition's port description still holds. This was not simulated at the
-  partition alone.
+  flight, which covers every outstanding marker. At the partition's own
+  ports the mutant does break the port description, but only with a slow
+  ``fclk``. See *Mutant 17 at the partition's ports* below.
 * Mutant 92 changes the outputs in 5 of 10 runs. The marker follows later
   writes, so its epoch retires later (``workload``: 59 ack words after 750
   writes, against 63), while the release interval of ``fences`` stays
@@ -313,11 +314,52 @@ the specification can fail it:
   required, and the plan lets the marker go out in the cycle of the last
   covered write or later.
 
+The partition's mutants check was run again on this RTL and bench with
+``signoff run signoff/wfm_channel.toml --only lock,design,bench,mutants -j 2``.
+It drew the same mutants and gave the same verdicts in 114 s, 26 of 30 over
+all modules and 20 of 20 in control logic::
+
+  PASS  mutants      2 of 2 items passed, 114 s
+          note: survivor 10 (all): rtl/lib/wfm_sram_2c_64x64.sv:13: u_xfifo.g_slice[0].u_sram.wr_en stuck at 1 at pin wen_in of u_xfifo.g_slice[5].u_sram.u_macro
+          note: survivor 17 (all): rtl/channel/wfm_channel.sv:280: 'outstanding != 6'd0' stuck at 0, in the logic of chan_busy_q
+
+Where the survivors stand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Evidence
+     - Open
+   * - 7 (partition)
+     - ``lclk_select`` proves the mux glitch-free with the mutant.
+     - The switch ends one ``lclk_lo`` cycle sooner, which the specification leaves free.
+   * - 9 (partition)
+     - Reading only.
+     - ``phy_tx_half`` falls 2 ns later, inside a cold reset.
+   * - 10 (partition)
+     - ``xfifo_slot`` proves that the framer reads the same words, outside resets.
+     - A reset of one side alone rests on reading and a probe run.
+   * - 17 (partition)
+     - No top output changes in any run. A probe shows ``chan_busy`` low with markers outstanding at a slow ``fclk``.
+     - Needs a bench of the partition itself.
+   * - 92 (top)
+     - Reading and the ``workload`` figures.
+     - The marker follows later writes, which the interface allows.
+
 Formal runs
 ~~~~~~~~~~~
 
 ``make proofs`` runs ``scripts/mutant_proofs.sh``, which calls SymbiYosys
-(``abc pdr``, multiclock) on ``tests/cases/lclk_select.sby``, one task after another. The harness holds
+(multiclock) on ``tests/cases/lclk_select.sby`` and
+``tests/cases/xfifo_slot.sby``, one task after another, and compares each
+verdict with the expected one. Each task has a time limit, and a task that
+reaches it counts as failed.
+
+Rate select
+^^^^^^^^^^^
+
+``lclk_select`` runs ``abc pdr``. The harness holds
 ``wfm_lclk_mux`` with ``lclk_hi`` and ``lclk_lo`` at 2:1 and any fixed phase,
 free requests, a cold reset of 12 ``lclk_lo`` cycles at power-up and no reset
 after it, and asserts that the two selected clocks are never high together.
@@ -339,8 +381,8 @@ The clock cells are modelled in ``tests/cases/clock_cell_models.sv``.
      - fail
      - fail at step 83, 9 s
 
-``make proofs`` was run again for this record and ended ``PROOFS PASS``, with
-the three tasks at 54 s, 39 s and 5 s.
+``make proofs`` was run again for this record and ended ``PROOFS PASS`` in
+7 minutes 49 s, with the three ``lclk_select`` tasks at 68 s, 55 s and 10 s.
 
 The first two results prove that mutant 7 keeps the mux glitch-free outside
 resets, so its interlock is redundant while the clocks keep their 2:1
@@ -355,23 +397,78 @@ one side within the synchronizer depth do the same. Both selected clocks then
 pulse together once, inside the reset. The RTL is frozen and was not changed, so
 this stands as an open point on the clock mux.
 
-For mutant 10, two harnesses have been tried. The first held the whole
-partition with free clocks and asserted that the framer never reads the slot
-that the write pointer names. ``abc pdr`` reached frame 127 in 13 minutes
-without a result, and that harness was not kept. The second held only
-``wfm_xfifo``, with the macros cut, free and pausable ``fclk`` and lclk, a
-reset of three edges of each clock at power-up and none after it, a framer
-that reads only a word that has crossed, and a dispatch that sends at most 8
-words after ``in_ready`` falls, as the interface allows. It asserted that the
-write pointer stays less than 64 words ahead of the framer's read address,
-which is what makes the mutant's extra writes harmless, together with the
-ordering of every pointer copy between them and the credit bound. The base
-case passed to depth 8. ``abc pdr`` ran 20 minutes to frame 181 and was
-stopped by its time limit. A one-step induction with ``smtbmc`` waited on
-yices for 30 minutes until its time limit, and a shorter try with z3 was
-stopped after 2 minutes. None gave a verdict. An undecided proof settles nothing, so
-this harness was not added to ``make proofs`` either, and mutant 10 stays a
-survivor.
+Crossing FIFO write slot
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``xfifo_slot`` holds ``wfm_xfifo`` alone for mutant 10. It starts from the
+values that the FIFO's resets load, with no reset after that. Each clock
+toggles at any step, so ``fclk`` and lclk take any ratio and phase, and edges
+may fall in the same step. Dispatch may offer a word in any cycle and sends at
+most 8 words after ``in_ready`` falls, as the interface allows. The framer
+reads only while ``not_empty`` is high and never reports more words sent than
+it has read. The macro model of ``tests/cases/regfile_watch_model.sv`` keeps
+one word, at an address that the solver chooses, and returns any data for the
+other addresses, so a proof covers every address. The harness keeps the last
+word that the RTL's write enable put at that address, and asserts that the
+framer never reads the address while the macro of slice 5 holds anything else.
+The tasks ``mutant10`` and ``late10`` tie that macro's write enable high, as
+the mutant does.
+
+The invariants that make the assertion inductive are written as assertions
+too. For each copy of a pointer (the two synchronizer stages each way, the
+framer's read address, the done count, the read pointer and the credit's read
+pointer), the harness counts how far it lags the write pointer, in a register
+that moves with the clock edges. The assertions state that each copy equals the
+write pointer less its count, that each synchronizer stage holds the Gray code
+of that value, that the counts rise along the chain from the write pointer to
+the credit's read pointer, and the credit bound: at most 53 words held or
+entering while ``in_ready`` is high, and while it is low at most 54 less the
+late words still allowed. k-induction at depth 4 then closes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Engine
+     - Expected
+     - Result
+   * - ``original``, the RTL
+     - ``smtbmc yices``, k-induction, depth 4
+     - pass
+     - pass, 17 s
+   * - ``mutant10``
+     - ``smtbmc yices``, k-induction, depth 4
+     - pass
+     - pass, 43 s
+   * - ``late10``, mutant 10 with dispatch sending up to 10 words after ``in_ready`` falls
+     - ``abc bmc3``, depth 150
+     - fail
+     - fail at step 131, 272 s
+
+The failing trace of ``late10`` writes 64 words while the link clock stands
+still. The next ``fclk`` edge writes the mutant's stale word over the oldest
+one, which the framer then reads::
+
+  summary:   failed assertion xfifo_slot_harness._witness_.check_assert_xfifo_slot_harness_sv_195_449 at xfifo_slot_harness.sv:195.7-195.43 step 131
+
+The proof settles mutant 10 for every input that the interface allows while
+both sides run, at any clock ratio. It does not cover a reset of one side
+alone, where the write pointer is cleared while the link side may still read.
+That case rests on the reading and the probe run that follow.
+
+Two earlier harnesses gave no verdict and were not kept. The first held the
+whole partition with free clocks and asserted that the framer never reads the
+slot that the write pointer names (``abc pdr``, frame 127 after 13 minutes).
+The second held ``wfm_xfifo`` with a reset at power-up and an environment
+like that of ``xfifo_slot``, and asserted that the write pointer stays less
+than 64 words ahead of the read address (``abc pdr``, frame 181 after 20
+minutes, and ``smtbmc`` with yices for 30 minutes). Two first forms of
+``xfifo_slot`` stated the pointer order through differences of the 7-bit
+pointers, first as a sum along the chain and then from one base. The
+induction step ran 10 minutes with yices on both and with z3 on the second,
+and ``abc pdr`` 14 minutes on the second, all without a verdict. On a small
+model of the pointers alone, z3 needed 33 s for the differences from one base
+and 0.1 s for lag counts, so the counts replaced the differences.
 
 By reading the RTL, the one place where the mutant's write can meet a word
 still to be read is an ``fclk_rst_n`` of its own. The write pointer is cleared
@@ -382,6 +479,57 @@ reach the port, and the framer is reset before then. A probe run aimed at it
 sent 64 writes to channel 0, then a 65th, which lands in slot 0 again, and
 asserted ``fclk_rst_n`` at a random time up to 15 ns after it, 2000 times. The
 outputs of the RTL and of the mutant were the same in all of them.
+
+Mutant 17 at the partition's ports
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The interface (*Bosten-WFM interface*, section Channel partition) describes
+``chan_busy`` as high while the channel holds a word, a marker is outstanding,
+or a reset or rate switch is in progress. It gives no latency, so the check
+that follows from it allows a cycle at each end. A probe bound a monitor to
+every copy of the partition, counted the markers taken on ``in_marker_valid``
+less those returned on ``mk_return`` (cleared by ``mk_flush`` and by
+``fclk_rst_n``), and flagged every ``fclk`` cycle with ``chan_busy`` low while
+markers were outstanding both before and after the previous cycle's returns.
+The monitor is not part of the bench. It was built against the sign-off's
+mutated partition and run on the bench's eleven runs at seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Cycles checked
+     - Cycles with ``chan_busy`` low
+   * - RTL
+     - 106,407
+     - 0
+   * - Mutant 17
+     - 106,407
+     - 28, all in ``fences``, at ``fclk`` periods of 6.5 to 9.7 ns
+
+The monitor's line on the first of them::
+
+  PROBE VIOLATION 3334060 wfm_tb.dut.u_chan1.u_probe busy low with 1 markers outstanding, fclk period 6.500 ns
+
+At the specified
+``fclk`` the mutant's ``chan_busy`` falls in the cycle after ``mk_return``
+reports the last return, one cycle before the RTL's. With ``fclk`` slowed well
+below the link clock, as ``fences`` does for a while, the link side's busy
+level has crossed back low before the returns have, and the mutant drops
+``chan_busy`` with up to four markers still outstanding. The mutant
+therefore breaks the port description, but only outside the specified clock.
+
+No run of the bench can see this. The partition is tested where it stands,
+its ``chan_busy`` is not a port of the top, and the sign-off's design check
+refuses a bench that reaches inside ``dut``. At the top, ``chan_busy`` only
+feeds the idle term, which the retire unit's busy term holds low while any
+epoch is in flight, so no top output changes. A test that kills the mutant
+needs a bench with the partition itself as ``dut`` and a window of slow
+``fclk``, entered as an extra bench in the partition's sign-off
+configuration, which this record does not change. A proof that the mutant
+changes no top output would need the whole fclk domain with the pool and the
+four partitions, and was not attempted, because the partition alone did not
+converge in 13 minutes (above). Mutant 17 stays a survivor.
 
 Weak points: covering every epoch index with double and triple returns
 depends on the seed (seed 1, which signoff uses, covers all of them). The

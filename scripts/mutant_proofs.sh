@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out=${1:-$root/build/proofs}
 mkdir -p "$out"
 
-for tool in sby yosys yosys-abc; do
+for tool in sby yosys yosys-abc yosys-smtbmc yices-smt2; do
   command -v $tool >/dev/null || { echo "$tool is not installed"; echo "PROOFS FAIL"; exit 1; }
 done
 
