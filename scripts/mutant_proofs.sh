@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out=${1:-$root/build/proofs}
 mkdir -p "$out"
 
-for tool in sby yosys yosys-abc; do
+for tool in sby yosys yosys-abc yosys-smtbmc yices-smt2; do
   command -v $tool >/dev/null || { echo "$tool is not installed"; echo "PROOFS FAIL"; exit 1; }
 done
 
@@ -41,6 +41,11 @@ run_task() {
 run_task tests/cases/lclk_select.sby original PASS 900
 run_task tests/cases/lclk_select.sby mutant7 PASS 900
 run_task tests/cases/lclk_select.sby unlocked FAIL 900
+
+# crossing FIFO write slot, mutant 10
+run_task tests/cases/xfifo_slot.sby original PASS 600
+run_task tests/cases/xfifo_slot.sby mutant10 PASS 600
+run_task tests/cases/xfifo_slot.sby late10 FAIL 840
 
 if [ $status -eq 0 ]; then
   echo "PROOFS PASS"
