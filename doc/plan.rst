@@ -573,6 +573,11 @@ splits into two branches built from the same cells:
 
 The free branch is balanced to the gated branch's mean latency within 20 ps at
 SS and FF, because its registers face both the AHB ports and the gated logic.
+The tree builder's own delay buffers on the gated branch are trimmed after the
+tree is built, so that no group of registers lies more than about 15 ps after
+the gated mean on the tree stage's estimates. Across the hierarchy the fclk
+skew must stay within 100 ps, and each partition's SRAM clocks take ``fclk``
+about 145 ps after its ``fclk`` pin, earlier than any register at the top.
 
 Inside each partition, ``lclk_hi`` and ``lclk_lo`` each pass their own root gate
 (``u_lclk_mux.u_gate_hi``, ``u_gate_lo``) and then a select gate (``u_mux_hi``,
@@ -690,23 +695,32 @@ the ``fclk`` pin beside it:
 
 * A BUFx12 beside the port on the left edge buffers ``scan_clk`` and drives the
   test mux and four branches.
-* Each branch runs down a channel between partitions, with a repeater at most
-  every 35 um and a leaf buffer level with the pin. ``u_chan0`` has no channel
-  on its left, so its branch runs down the channel on its right and its leaf's
-  wire crosses the partition on M6 and M7 to the pin.
-* A chain of BUFx8 cells at the head of each branch, just above the partition
-  row, makes up the rest. Its length is chosen so that the mean of the SS and
-  FF gaps is closest to zero.
+* Each branch ends in a BUFx12 leaf in the strip's lowest row, above its
+  partition's ``scan_clk`` pin (at the core's left edge for ``u_chan0``). The
+  leaf drives the wire down the channel to the pin, about 97 um. The channels
+  hold no rows, so no buffer of the branch can stand lower.
+* A chain of BUFx8 cells ahead of each leaf, in the strip, makes up the rest.
+  Its length is chosen so that the ``scan_clk`` pin comes closest to 5 ps
+  before the ``fclk`` pin at FF (``WFM_SCAN_PIN_LEAD``). The leaf's wire does
+  not scale with the corners as the ``fclk`` tree's buffers do, so the
+  ``scan_clk`` pin is then about 25 ps earlier than the ``fclk`` pin at SS.
 
-The branches are built of the same buffers as the ``fclk`` tree and with
-repeaters as close, so both paths scale alike between corners. On run top-10's
-tree (``shift_hold`` session on a copy of its ``4_cts.odb``) the gap went from
--158 to -84 ps at SS (``scan_clk`` pin early) to within 12 ps at SS and FF on
-every partition.
+Every cell of a branch is timed where it is placed. On run top-16 the branches
+still had repeaters in the channels, which legalization moved to the nearest
+rows, and the gap to ``u_chan0`` that the tree stage had matched within 2 ps
+grew to about 74 ps after routing. On run top-17 the chains were matched on
+the mean of both corners, which left the ``scan_clk`` pins of ``u_chan2`` and
+``u_chan3`` 9.9 and 8.1 ps late at FF after routing, and flat shift hold
+missed by 4.4 and 2.9 ps inside them, while ``u_chan0``, 19.7 ps early, lost
+2.1 ps. A ``scan_clk`` pin later than its ``fclk`` pin costs hold on the
+crossings from the ``fclk`` tree into the lclk tree, which is why the chains
+now aim early at FF.
 
-The tolerance is 15 ps at SS and FF (``WFM_SCAN_PIN_TOLERANCE``), one BUFx8
-step of about 17 ps split both ways plus the spread between the corners, and
-the tree stage stops if any partition's gap exceeds it. Flat timing sees more
+The tolerance is 15 ps (``WFM_SCAN_PIN_TOLERANCE``), one BUFx8 step of about
+17 ps split both ways plus some spread. The tree stage stops if any
+partition's gap at FF lies more than the tolerance from the aim, or its gap at
+SS lies outside -45 ps (the tolerance and the derate allowance below) to
++15 ps. Flat timing sees more
 than the gap. About 300 ps of each pin's delivery is not shared with the other,
 and the 5% derates, early on one and late on the other, add up to 30 ps at SS.
 The partition's shift hold repair covers both, in a session of the flow only.

@@ -142,5 +142,8 @@ export POST_CTS_TCL = $(WFM_ROOT)/flow/bosten_wfm/cts_repair.tcl
 export WFM_FCLK_TRIM_CEILING = 15
 export WFM_FCLK_TRIM_FLOOR = 60
 export WFM_FREE_BRANCH_LEAD = 20
+# Aim of each scan_clk pin against its partition's fclk pin at FF, in ps early
+# (flow/bosten_wfm/scan_clock.tcl)
+export WFM_SCAN_PIN_LEAD = 5
 # Shift session after the tree: scan_clk's own distribution to the partitions
 export WFM_SHIFT_PREPARE = $(WFM_ROOT)/flow/bosten_wfm/scan_clock.tcl

@@ -4,10 +4,10 @@
 # SS on run top-10. Each partition's shift constraints clock the two pins
 # together, and flat timing lost up to 189 ps of shift hold on crossings from
 # the lclk tree to the fclk tree. scan_clk gets a port buffer here, a leaf
-# buffer at each partition pin and a delay chain ahead of the leaves, sized so
-# that each scan_clk pin matches its partition's fclk pin within
-# WFM_SCAN_PIN_TOLERANCE at both corners. Every cell is a buffer, so the
-# functional modes, which hold scan_clk at 0, see no change.
+# buffer above each partition pin and a delay chain ahead of each leaf, sized
+# so that each scan_clk pin comes WFM_SCAN_PIN_LEAD before its partition's
+# fclk pin at FF. Every cell is a buffer, so the functional modes, which hold
+# scan_clk at 0, see no change.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set ::wfm_partitions {u_chan0 u_chan1 u_chan2 u_chan3}
@@ -126,14 +126,23 @@ foreach partition $::wfm_partitions {
 }
 puts "scan_clock: [llength $heads] branches, $branch_cells leaves in the strip at y = [format %.3f $strip_y] um"
 
-# Grow a delay chain at the head of each branch until that partition's mean
-# gap over both corners is closest to zero
+# Grow a delay chain at the head of each branch until that partition's gap at
+# FF is closest to -WFM_SCAN_PIN_LEAD
+# The gap is wider at FF than at SS, since the leaf's wire does not scale with
+# the corners as the fclk tree's buffers do, and a scan_clk pin later than its
+# fclk pin costs flat shift hold on the crossings from the fclk tree into the
+# lclk tree at FF. On run top-17 the chains were matched on the mean of both
+# corners, and after routing u_chan2 and u_chan3 had their scan_clk pins 9.9
+# and 8.1 ps late at FF and missed flat shift hold by 4.4 and 2.9 ps, while
+# u_chan0, 19.7 ps early, lost 2.1 ps. Routing moved the gaps by -18 to +2.4 ps
+# against the tree stage's estimates.
+set lead $::env(WFM_SCAN_PIN_LEAD)
 estimate_parasitics -placement
 set added 0
 foreach partition $::wfm_partitions head $heads head_cell $head_cells {
   set location [wfm_scan_location [[$block findInst $head_cell] findITerm A] 0.0 1.0]
   lassign [wfm_scan_gaps $partition] slow fast
-  set gap [expr { ($slow + $fast) / 2 }]
+  set gap [expr { $fast + $lead }]
   set chain {}
   while { $gap < 0 } {
     if { [llength $chain] >= 20 } {
@@ -146,7 +155,7 @@ foreach partition $::wfm_partitions head $heads head_cell $head_cells {
     estimate_parasitics -placement
     set previous $gap
     lassign [wfm_scan_gaps $partition] slow fast
-    set gap [expr { ($slow + $fast) / 2 }]
+    set gap [expr { $fast + $lead }]
     if { $gap > 0 && $gap > -$previous } {
       remove_buffers [get_cells [lindex $chain end]]
       set chain [lrange $chain 0 end-1]
@@ -159,7 +168,7 @@ foreach partition $::wfm_partitions head $heads head_cell $head_cells {
 }
 
 estimate_parasitics -placement
-set worst [wfm_scan_report after]
+wfm_scan_report after
 
 # Write both pins' clock paths of the first partition at each corner
 set paths $::env(REPORTS_DIR)/4_2_scan_clock.rpt
@@ -170,6 +179,16 @@ foreach scene [sta::scenes] {
       -format full_clock_expanded -digits 1 >> $paths
   }
 }
-if { $worst > $tolerance } {
-  error "scan_clock: a scan_clk pin lies [format %.1f $worst] ps from its fclk pin, beyond $tolerance ps"
+# Check the gaps: at FF within the tolerance of the aim, and at SS no earlier
+# than the tolerance and the derate allowance that the partition's shift hold
+# repair covers
+set derate $::env(WFM_SCAN_PIN_DERATE)
+foreach partition $::wfm_partitions {
+  lassign [wfm_scan_gaps $partition] slow fast
+  if { abs($fast + $lead) > $tolerance } {
+    error "scan_clock: $partition: scan_clk pin [format %+.1f $fast] ps from its fclk pin at FF, beyond $tolerance ps of -$lead ps"
+  }
+  if { $slow < -($tolerance + $derate) || $slow > $tolerance } {
+    error "scan_clock: $partition: scan_clk pin [format %+.1f $slow] ps from its fclk pin at SS, outside -[expr { $tolerance + $derate }] to +$tolerance ps"
+  }
 }

@@ -152,7 +152,7 @@ The project needs these tools, all installed on the build machine:
   Yosys (read_slang), the ASAP7 platform, Verilator 5, Icarus Verilog,
   KLayout.
 - rumur, for `make model` only (Debian package `rumur`).
-- SymbiYosys (`sby`) with ABC, for `make proofs` only.
+- SymbiYosys (`sby`) with ABC, yosys-smtbmc and Yices, for `make proofs` only.
 
 ## Use
 
@@ -168,7 +168,7 @@ The project needs these tools, all installed on the build machine:
 | `make model` | the Murphi models (outside CI) |
 | `make handoff` | both levels' hand-off views under `build/handoff` (after `make signoff`) |
 | `make check-handoff` | the views read back against the routed netlists |
-| `make proofs` | SymbiYosys run behind mutant survivor 7, the rate mux's select interlock (outside CI) |
+| `make proofs` | SymbiYosys runs behind mutant survivors 7 (the rate mux's select interlock) and 10 (the crossing FIFO's write slot), outside CI |
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
 `BUILD=/some/folder` builds elsewhere. Stages are keyed on the content of
