@@ -7,8 +7,10 @@ was changed for all but R10, which stands as a note to check. Rows C1 to C6
 are cases from a second review of the plan, each settled when the interface was
 written, rows M1 and M2 are faults that the protocol models found, and rows S1
 to S7 come from a review of the shift clocking between the levels, given only
-the requirements and the plan, and the outcome named in each row is the one that *Bosten-WFM
-interface* specifies.
+the requirements and the plan. Rows S8 to S15 come from a review, given the
+same two documents, of the clock plan as changed after run top-16 (``scan_clk``
+leaves in the strip and the trim of the tree builder's delay buffers). The
+outcome named in each row is the one that *Bosten-WFM interface* specifies.
 
 The last column names the testbench run (``+test=...``), protocol model or flow
 check that covers the case. It does not say that the run passes, which the run
@@ -62,7 +64,7 @@ table records. Open means that nothing covers the case yet.
      - medium
      - The free-running ``fclk`` branch (AHB, wake) arrived at about 200 ps and the gated branch at about 500 ps. The AHB port registers were 246 ps early against a 47 ps window, with about 300 ps of skew into gated logic against the 100 ps cap.
      - Free branch built from the same cells (a clock gate tied on) and balanced to the gated branch's mean within 20 ps at SS and FF.
-     - On run top-6 the flow left the free branch untimed (the kit's ICG view) and the tree builder padded it 300 ps late: sign-off failed the AHB output budget (``hrdata`` -134 ps) and port-register skew (``u_regs`` up to 316 ps after the mean). The tree stage now rebuilds the free branch to the gated registers' mean. On run top-7 the free branch's mean is 564.5 ps against 573.7 ps (estimated wires), ``hrdata`` meets its budget, and port-register skew is down to 98 ps at SS (``u_release/input_valid_q``, 45 of 524 registers over the 47 ps window). On run top-10 sign-off's port-register skew passes, and ``make check-skew`` puts fclk skew across the hierarchy at 99.0 ps at SS (target 100) with the free branch 7.1 ps from the gated mean (``runs/top_route_fourth.rst``). On run top-16 the skew across the hierarchy is 136.5 ps at SS and the free branch +20.4 ps from the gated mean, both over their targets, while sign-off's port-register skew passes (``runs/top_route_sixth.rst``); open
+     - On run top-6 the flow left the free branch untimed (the kit's ICG view) and the tree builder padded it 300 ps late: sign-off failed the AHB output budget (``hrdata`` -134 ps) and port-register skew (``u_regs`` up to 316 ps after the mean). The tree stage now rebuilds the free branch to the gated registers' mean. On run top-7 the free branch's mean is 564.5 ps against 573.7 ps (estimated wires), ``hrdata`` meets its budget, and port-register skew is down to 98 ps at SS (``u_release/input_valid_q``, 45 of 524 registers over the 47 ps window). On run top-10 sign-off's port-register skew passes, and ``make check-skew`` puts fclk skew across the hierarchy at 99.0 ps at SS (target 100) with the free branch 7.1 ps from the gated mean (``runs/top_route_fourth.rst``). On run top-16 the skew across the hierarchy is 136.5 ps at SS and the free branch +20.4 ps from the gated mean, both over their targets, while sign-off's port-register skew passes (``runs/top_route_sixth.rst``). On run top-17, with the tree builder's late delay buffers trimmed and the free branch aimed 20 ps under the gated mean, the skew across the hierarchy is 88.2 ps at SS and the free branch -9.6 ps (``runs/top_route_seventh.rst``); closed
    * - R9
      - low
      - Waking the lclk tree from the FIFO pointer added 2 lclk (7.9 of 8), and a write arriving while asleep had no defined start of count.
@@ -122,7 +124,7 @@ table records. Open means that nothing covers the case yet.
      - medium
      - A tolerance of 15 ps against a shift hold margin of 15 ps leaves nothing for the 5% derates on the roughly 300 ps of delivery that each pin does not share with the other (about 30 ps at SS), nor for the change from estimated to routed wires. A crossing path would then see up to 45 ps where the partition repaired for 15.
      - The partition's shift hold repair takes a second and a third pass with ``scan_clk`` on its ``scan_clk`` pin moved early and then late by the tolerance plus that derate allowance, as source latency in the repair session only, so that only the paths between the two trees gain the margin. The routed top is judged by flat timing, not by the tree stage's estimate.
-     - ``make check-flat-timing-top`` (shift at SS and FF): fails on run top-16, -36.2 ps at FF inside ``u_chan0``, where after routing the ``scan_clk`` pin sees the clock about 74 ps after the ``fclk`` pin (``runs/top_route_sixth.rst``); open
+     - ``make check-flat-timing-top`` (shift at SS and FF): fails on run top-16, -36.2 ps at FF inside ``u_chan0``, where after routing the ``scan_clk`` pin sees the clock about 74 ps after the ``fclk`` pin (``runs/top_route_sixth.rst``). On run top-17, with the leaves in the strip, it passes inside ``u_chan0`` and ``u_chan1`` and fails by 4.4 and 2.9 ps inside ``u_chan2`` and ``u_chan3``, whose ``scan_clk`` pins came about 9 ps late at FF; the chains now aim 5 ps early at FF (``runs/top_route_seventh.rst``); open until a top built so passes
    * - S3
      - medium
      - Counting only the PHY outputs' shift budgets from the ``scan_clk`` port left ``scan_out``, which the tester samples at the die's edge as well, and the inputs at the registers' mean arrival without a reason.
@@ -136,7 +138,7 @@ table records. Open means that nothing covers the case yet.
    * - S5
      - medium
      - No channel lies to the left of ``u_chan0`` (the core leaves about 1 um there), and the pin table put the partition's test pins on its top edge, while the flow places them on its left edge.
-     - The pin table now gives the left edge below the FIFO column, as the flow places them. ``u_chan0``'s branch runs down the channel to its right, and its leaf's wire crosses the partition on M6 and M7 to the pin.
+     - The pin table now gives the left edge below the FIFO column, as the flow places them. Since run top-17, ``u_chan0``'s leaf stands at the core's left edge in the strip, and its wire runs down the core margin to the left of the partition (99 um on M3 in top-17's routing).
      - ``scripts/check_floorplan.tcl`` (pin sides), sign-off's routing check
    * - S6
      - low
@@ -148,3 +150,43 @@ table records. Open means that nothing covers the case yet.
      - One BUFx12 at the port drives the test mux and four branch chains across the die, and the plan placed neither, so its slew could not be judged.
      - The port buffer sits at the port on the left edge and each chain at the head of its branch, above the partition row. Slew and load are judged at sign-off.
      - sign-off's electrical check
+   * - S8
+     - medium
+     - The trim of the gated branch's delay buffers lowers the gated mean after the free branch and the ``scan_clk`` chains were matched to it, and it could move a partition's ``fclk`` pin.
+     - The tree stage runs in this order: register branch chain, SRAM clocks, trim, free branch chain, setup and hold repair, and then the shift session that sizes the ``scan_clk`` chains. A delay buffer with a partition pin or an SRAM clock below it is never removed. The plan now says so.
+     - ``make check-skew`` (free branch balance -9.6 ps at SS on run top-17)
+   * - S9
+     - medium
+     - The plan gave no latencies that show the 100 ps of fclk skew across the hierarchy, and the trim bounds only the late side.
+     - The trim also keeps every trimmed branch no more than 60 ps under the gated mean. The figures come from the routed check rather than the plan: on run top-17 every fclk sink lies between 445 and 533 ps at SS.
+     - ``make check-skew`` (88.2 ps at SS, 54.7 ps at FF, run top-17)
+   * - S10
+     - medium
+     - Registers moved earlier by the trim lose hold slack on the paths they launch and setup slack on the paths they capture.
+     - The trim runs before setup and hold repair in the same session, and the ECO and sign-off judge the routed result in every mode and corner.
+     - sign-off's slack check (top-17: setup +10.4 ps at SS, hold +3.2 ps at FF)
+   * - S11
+     - low
+     - The trim's threshold of about 15 ps was loose, and estimates had moved by tens of ps after routing before.
+     - The settings are exact: 15 ps above and 60 ps below the gated registers' mean, in late arrival at SS with the 5% derate, on the tree stage's placement estimates (``WFM_FCLK_TRIM_CEILING``, ``WFM_FCLK_TRIM_FLOOR``). On top-16's database the estimates read about 30 ps above the routed figures, evenly over the top's groups.
+     - ``make check-skew`` after routing, at SS and FF
+   * - S12
+     - medium
+     - A leaf that drives 97 um of wire is matched to an ``fclk`` path of buffers, so the two scale differently between corners, and the 15 ps tolerance leaves little for that spread.
+     - The ``fclk`` pins lie on the partitions' top edges, each driven from an ``fclk`` leaf in the strip. The gap is about 18 ps wider at FF than at SS, and run top-17 showed that a late ``scan_clk`` pin at FF is what costs flat hold. The chains now aim 5 ps early at FF, and the tree stage checks FF within the tolerance of that aim and SS within -45 to +15 ps.
+     - ``make check-flat-timing-top`` (shift at SS and FF)
+   * - S13
+     - medium
+     - The gap is checked only at the tree stage, and later repair or legalization could change the branch.
+     - Later repair adds no buffer on a clock net, though the ECO may swap the threshold voltage of a clock buffer ahead of a failing register. The flat timing check judges the routed top. On top-17 routing moved the gaps by -18 to +2.4 ps.
+     - ``make check-flat-timing-top``
+   * - S14
+     - low
+     - The plan gave no layer or slew for the leaf's 97 um wire, where the old branch had a repeater every 35 um.
+     - Sign-off judges the slew. On run top-17 each leaf's wire ran 99 um on M3, and no pin broke the slew limit.
+     - sign-off's electrical and clocks checks
+   * - S15
+     - note
+     - The route to ``u_chan0``'s ``scan_clk`` pin was no longer defined once the wire across the partition was dropped.
+     - The leaf stands at the core's left edge, and the wire runs down the margin to the left of ``u_chan0`` (99 um on M3 in top-17's routing).
+     - sign-off's routing check

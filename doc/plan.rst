@@ -574,8 +574,13 @@ splits into two branches built from the same cells:
 The free branch is balanced to the gated branch's mean latency within 20 ps at
 SS and FF, because its registers face both the AHB ports and the gated logic.
 The tree builder's own delay buffers on the gated branch are trimmed after the
-tree is built, so that no group of registers lies more than about 15 ps after
-the gated mean on the tree stage's estimates. Across the hierarchy the fclk
+tree is built. A buffer goes where the registers below it lie more than 15 ps
+after the gated registers' mean, as long as they stay no more than 60 ps
+before it (late arrival at SS on the tree stage's estimates). A buffer with a
+partition's ``fclk`` pin or an SRAM clock below it stays. The tree stage
+rebuilds the register branch's chain, moves the SRAM clocks, trims, and only
+then balances the free branch and repairs setup and hold, and the shift
+session sizes the ``scan_clk`` chains last. Across the hierarchy the fclk
 skew must stay within 100 ps, and each partition's SRAM clocks take ``fclk``
 about 145 ps after its ``fclk`` pin, earlier than any register at the top.
 

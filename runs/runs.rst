@@ -780,6 +780,36 @@ route. DRC is that of the detailed router, and is empty before routing.
      -
      -
      - ``top_route_sixth.rst``
+   * - top-17
+     - ``bosten_wfm``
+     - ``make top-cts`` and ``make top-final`` with the flow of ``6d9e301`` (scan port buffers to the strip, scan_clk leaves in the strip, fclk delay-buffer trim, free branch lead), 8 threads
+     - +10.2 (after the ECO)
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 4,535 um2
+     - ``top_route_seventh.rst``
+   * - signoff-top-17
+     - ``bosten_wfm``
+     - ``signoff run`` on top-17 (``--record``, 8 jobs), SIGNOFF FAIL only because the pending electrical row no longer matched a miss: every other check and electrical's 19 other items pass (worst slew 317.8 ps at SS)
+     - +10.4
+     - 0
+     - +3.2
+     -
+     - 0
+     - 4,535 um2
+     - ``top_route_seventh.rst``
+   * - checks-17
+     - ``bosten_wfm``
+     - ``make checks`` on top-17 and route-9: everything passes (fclk skew across the hierarchy 88.2 ps at SS, free branch -9.6 ps) but flat shift hold inside ``u_chan2`` and ``u_chan3`` (-4.4 and -2.9 ps at FF)
+     -
+     -
+     - -4.4 (flat, shift)
+     -
+     -
+     -
+     - ``top_route_seventh.rst``
    * - handoff-2
      - both
      - ``make handoff`` and ``make check-handoff`` on route-9 and top-16, 2 threads: views built; read-back fails 3 of 20 sessions on the partition and 5 of 20 on the top

@@ -8,28 +8,26 @@ built in ASAP7 with OpenROAD-flow-scripts at a 1.06 GHz fabric clock: a top
 level (`bosten_wfm`) over four copies of a hardened channel partition
 (`wfm_channel`), in three modes (`full`, `half`, `shift`).
 
-![routed top, run top-16](runs/img/bosten_wfm_routed_small.png)
+![routed top, run top-17](runs/img/bosten_wfm_routed_small.png)
 
 **Status: not signed off.** The partition (run route-9) ends SIGNOFF PASS,
-28 checks, and its release run passes the release bars (signoff-10 and
-release-chan-1). The top (run top-16, built with `make top-final` at
-`7ad2b5f`, ECO and final stages at `dfb67b6`) ends SIGNOFF OPEN in
-signoff-top-16b: 28 checks pass, among them slack in every mode and corner,
-routing, drc, lvs, ir, clocks, grid and levels, and electrical stays open on
-the slew of 8 `scan_in` nets. The project's checks on top-16 fail flat shift
-hold inside the partitions (-36.2 ps at FF) and fclk skew across the hierarchy
-(136.5 ps at SS). Every miss stands in `signoff/pending` with its cause;
-the records of this round are *Port buffers under the partitions* and
-*Top routing, sixth round* in `runs/`.
+28 checks, and its release run passes (signoff-10 and release-chan-1). The
+top (run top-17, flow of `6d9e301`) passes every sign-off check: its run
+signoff-top-17 failed only on the pending electrical row that no longer
+matched a miss, which `8bc2ce7` removed. Of the project's checks, flat shift
+hold still fails inside `u_chan2` and `u_chan3` (-4.4 and -2.9 ps at FF).
+`8bc2ce7` changes the `scan_clk` chains for that miss, and a top built with
+it has not been read yet. The record of this round is *Top routing, seventh
+round* in `runs/`.
 
 ## Targets and measured results
 
 Partition figures come from run route-9 (`ca3a1e1`, the same partition inputs
 as route-7) and its sign-off runs signoff-9 and signoff-10. Top figures come
-from run top-16, its sign-off run signoff-top-16b (`c6c7230`) and
-`make checks` on it (checks-16, `c6c7230`). Bench figures come from the
-function runs on the frozen RTL (`runs/bench.rst`). Power and IR figures rest
-on the fakeregfiles' typical-only models and are estimates.
+from run top-17 (flow of `6d9e301`), its sign-off run signoff-top-17 and
+`make checks` on it (checks-17). Bench figures come from the function runs on
+the frozen RTL (`runs/bench.rst`). Power and IR figures rest on the
+fakeregfiles' typical-only models and are estimates.
 
 | Target (specification) | Limit | Measured | From |
 |---|---|---|---|
@@ -38,24 +36,24 @@ on the fakeregfiles' typical-only models and are estimates.
 | Write latency at full rate | at most 16.49 ns | 12.32 ns | bench `+test=latency` |
 | Write latency at half rate | at most 24.49 ns | 19.5 ns | bench `+test=latency` |
 | Rate switch under traffic: no lost, reordered or duplicated flit, resume within 64 lclk | pass | passes | bench `+test=rate_switch` |
-| Setup at SS with 5% OCV, every mode | slack at least 0 | partition +25.3 ps; top +12.9 ps | signoff-10, signoff-top-16b |
-| Hold at every corner and mode | slack at least 0 | partition +8.6 ps; top +6.5 ps (FF), shift hold +21.7 ps (SS); flat shift hold inside `u_chan0` -36.2 ps (FF), fails | signoff-10, signoff-top-16b; checks-16 |
-| Slew on signal pins | at most 320 ps | partition passes; top 651.5 ps at SS on a `scan_in` port buffer's input, fails | signoff-top-16b |
-| Clock slew at TT | at most 60 ps | top 43.2 ps | signoff-top-16b |
-| SLVT share | at most 32% | partition 21.7%, top 14.8%, whole design 19.0% | checks-16 |
-| Utilization at RTL freeze | 54% | partition 54.9%, top 51.6% (checks-16), 54.1% (floorplan rule, top-16) | `make check-utilization`; `scripts/check_floorplan.tcl` |
+| Setup at SS with 5% OCV, every mode | slack at least 0 | partition +25.3 ps; top +10.4 ps | signoff-10, signoff-top-17 |
+| Hold at every corner and mode | slack at least 0 | partition +8.6 ps; top +3.2 ps (FF); flat shift hold inside `u_chan2` -4.4 ps (FF), fails | signoff-10, signoff-top-17; checks-17 |
+| Slew on signal pins | at most 320 ps | partition passes; top 317.8 ps at SS | signoff-top-17 |
+| Clock slew at TT | at most 60 ps | top 32.6 ps | signoff-top-17 |
+| SLVT share | at most 32% | partition 21.7%, top 14.6%, whole design 18.9% | checks-17 |
+| Utilization at RTL freeze | 54% | partition 54.9%, top 51.6% (checks-17), 54.1% (floorplan rule, top-16) | `make check-utilization`; `scripts/check_floorplan.tcl` |
 | Channels between partitions | at most 12 um | 3.078 um | floorplan, `runs/rtl_freeze.rst` |
-| Die area | top at most 35,500 um2, partition at most 5,400 um2 | 35,488 um2 and 5,393.7 um2 | signoff-top-16b, signoff-10 |
-| Skew per clock in a partition | 80 ps | fclk 30.1 ps, lclk_lo 41.1 ps at FF; every copy passes at SS | checks-16 |
-| fclk skew across the hierarchy | 100 ps | 136.5 ps at SS, fails; 76.9 ps at FF | checks-16 |
-| Insertion, lclk through the mux | 420 ps | 386.6 ps at SS (half) | checks-16 |
-| Insertion, fclk at any sink | 600 ps | 576.8 ps at SS, 328.3 ps at FF | checks-16 |
+| Die area | top at most 35,500 um2, partition at most 5,400 um2 | 35,488 um2 and 5,393.7 um2 | signoff-top-17, signoff-10 |
+| Skew per clock in a partition | 80 ps | fclk 53.7 ps, lclk 59.1 ps at SS | checks-17 |
+| fclk skew across the hierarchy | 100 ps | 88.2 ps at SS, 54.7 ps at FF | checks-17 |
+| Insertion, lclk through the mux | 420 ps | 384.6 ps at SS (half) | checks-17 |
+| Insertion, fclk at any sink | 600 ps | 533.0 ps at SS, 307.2 ps at FF | checks-17 |
 | Idle standard-cell power against full load | at most 15% | whole design 2.07% (full), 2.21% (half), estimates | checks-16, *Bosten-WFM idle power* |
-| Gray pointer bit-to-bit skew | 400 ps | at most 126.2 ps at SS | checks-16 |
-| Static IR drop | 3% (1.0% partition, 2.0% top) | top 1.13% VDD, 1.35% VSS (signoff-top-16b); partition 0.73% VDD, 0.67% VSS (signoff-10, and checks-16 with sign-off's activity); estimates | sign-off, checks-16 |
+| Gray pointer bit-to-bit skew | 400 ps | at most 126.2 ps at SS | checks-17 |
+| Static IR drop | 3% (1.0% partition, 2.0% top) | top 1.13% VDD, 1.35% VSS (signoff-top-17); partition 0.73% VDD, 0.67% VSS (signoff-10, and checks-17 with sign-off's activity); estimates | sign-off, checks-17 |
 | Coverage, lines and branches | 90% | top 99.9% / 99.4%, partition 99.7% / 99.4% | `runs/bench.rst` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 19, partition 26 / 20 | `runs/bench.rst` |
-| Cells | about 21,000 a partition, 17,000 top | 8,015 and 22,970 at synthesis (EPOCHS = 8) | signoff-10, signoff-top-16b |
+| Cells | about 21,000 a partition, 17,000 top | 8,015 and 22,970 at synthesis (EPOCHS = 8) | signoff-10, signoff-top-17 |
 
 Rate switch figures for each channel and direction, and what the bench leaves
 out, are in *Bosten-WFM rate switch results* (`doc/rate_switch.rst`), and idle
@@ -76,57 +74,45 @@ Closed:
 - The partition from RTL to GDS with `make signoff-chan`: SIGNOFF PASS, 28
   checks (signoff-9 and, with the wake run, signoff-10), and its release run
   passes (release-chan-1).
-- At the top (top-16): a buffer on every PHY port in a band of rows under the
+- The top's sign-off checks on top-17, electrical among them: the scan port
+  buffers that global placement left over the partitions now move to the
+  strip above them, and the worst slew at SS is 317.8 ps (651.5 ps on
+  top-16). A buffer stands on every PHY port in a band of rows under the
   partitions, with the die unchanged (*Port buffers under the partitions*).
-  Electrical's port rule, routing (0 markers) and levels now pass, and so do
-  slack in every mode and corner, clocks, ir, grid, drc, lvs, equiv, gatesim,
-  crossings and power (signoff-top-16b).
-- The project's checks on top-16: scan shift (24 chains of 13,574 flops at
-  the top, 4 of 1,880 in the partition), the four-state power-up run, idle
-  power, utilization and SLVT share, Gray skew, insertion and per-partition
-  skew, IR shares (the partition's with sign-off's own activity), and flat
-  timing in `full` and `half`. Each check was seen to fail on a bad input
-  (the `*-fault` targets and the records), the floorplan rules' band
-  clearance too (*Port buffers under the partitions*).
+- fclk skew across the hierarchy (88.2 ps at SS) and the free branch balance
+  (-9.6 ps), after the tree stage trims the tree builder's late delay buffers
+  (*Top routing, seventh round*).
+- The project's checks on top-17 other than flat shift hold: scan shift (24
+  chains of 13,574 flops at the top, 4 of 1,880 in the partition), the
+  four-state power-up run, idle power, utilization and SLVT share, Gray skew,
+  insertion and skew at both levels, IR shares and flat timing in `full` and
+  `half`. Each check was seen to fail on a bad input (the `*-fault` targets
+  and the records), the floorplan rules' band clearance too.
 - Hand-off views of route-9 and top-16 (`make handoff`): GDS, LEF, Liberty
   of every mode at three corners, netlists, SPEF and SDC for both levels.
+- Mutant survivor 10 is proved harmless outside resets (`make proofs`,
+  `runs/bench.rst`).
 - CI (`bash .ci/run`) passed from a clean clone with an empty HOME at
   `aa89a63` and again at `378e92d` (7 steps, 0 failed, about 16 minutes).
 
-Open (each stands in `signoff/pending`):
-- Electrical at the top: the 8 `scan_in` port buffers stand in the band under
-  the partitions, about 170 um from their ports, so their inputs see up to
-  651.5 ps of slew (limit 320 ps). Global placement put them in the channels
-  beside the partitions' scan pins, where no row lies, and legalization took
-  them to the band. A repeater step in the hold ECO stopped the router on
-  pins without access points and is off.
-- Flat shift hold inside the partitions: -36.2 ps at FF in `u_chan0` and
-  `u_chan1`, on crossings from the fclk tree into the lclk tree. After routing
-  the `scan_clk` branch to `u_chan0` has a stage of 80.8 ps at FF, and its pin
-  now sees `scan_clk` about 74 ps after its `fclk` pin, where the tree stage
-  had matched them within 2 ps.
-- fclk skew across the hierarchy, 136.5 ps at SS: the pool's free-list
-  registers sit behind six delay buffers that the tree builder put on one
-  branch, up to 597 ps, while ingest's write-beat registers arrive at 498 ps
-  (tree stage, placement estimates). The free branch balance misses by
-  0.4 ps (+20.4 ps against 20 ps).
-- The read-back of the hand-off views (`make check-handoff`) fails 3 of 20
-  sessions on the partition and 5 of 20 on the top. The top's `shift` views
-  differ from the routed netlist by up to 44.7 ps on the `scan_in` ports (the
-  nets of the electrical miss). At SS a few other ports of both levels lie
-  just outside the tolerance (a view at most 10 ps more optimistic and at most
-  25 ps more pessimistic than the netlist), the partition's `in_data[139]` by
-  3.2 ps.
-- No clean-checkout `make signoff` was run at this commit. Route-9 and top-16
-  were built with `make` targets in the main checkout on a new machine (the
-  partition with `make signoff-chan` at `ca3a1e1`, the top with
-  `make top-final` at `7ad2b5f`), and the top's ECO and final stages ran again
-  at `9752385` and `dfb67b6`. The flow's inputs up to routing are unchanged
-  since `7ad2b5f` and the ECO scripts since `dfb67b6`, so a clean rebuild at
-  this commit should give top-16 again, but that was not run.
-- Five mutant survivors are argued, not killed or proved (7, 9, 10, 17 and 92,
-  `runs/bench.rst`), and release 1.0 is not made, since the top is not signed
-  off.
+Open:
+- Flat shift hold inside `u_chan2` and `u_chan3`, -4.4 and -2.9 ps at FF on
+  top-17 (`signoff/pending`). Their `scan_clk` pins came about 9 ps after their
+  `fclk` pins at FF after routing, because the chains were sized for the mean
+  of both corners. `8bc2ce7` sizes them to come 5 ps early at FF. No top built
+  with that change had been read when this was written.
+- The read-back of the hand-off views (`make check-handoff`, on top-16) fails
+  3 of 20 sessions on the partition and 5 of 20 on the top. The top's `shift`
+  views differed from the routed netlist on the `scan_in` ports, the nets that
+  top-17 mends. At SS a few other ports of both levels lie just outside the
+  tolerance (a view at most 10 ps more optimistic and at most 25 ps more
+  pessimistic than the netlist), the partition's `in_data[139]` by 3.2 ps.
+- No clean-checkout `make signoff` has given its result at this commit.
+  Top-17 was built in the main checkout with `make top-cts` and
+  `make top-final`.
+- Mutant survivors 7, 9, 17 and 92 are argued, not killed or proved, and 10
+  is proved only outside resets (`runs/bench.rst`). Release 1.0 is not made,
+  since the top is not signed off.
 
 ## Layout of the repository
 
