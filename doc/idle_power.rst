@@ -16,9 +16,9 @@ what they leave out.
 Results
 -------
 
-Run checks-16 (``make checks`` at ``c6c7230``) on the routed partition of
-route-9 and the routed top of top-16. Every figure rests on the
-fakeregfiles' typical-only models, so each one is an estimate.
+Release run release-1 (``make signoff`` on a clean checkout of ``8bc2ce7``)
+on the routed partition and top. Every figure rests on the fakeregfiles'
+typical-only models, so each one is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -29,19 +29,19 @@ fakeregfiles' typical-only models, so each one is an estimate.
      - All cells (mW)
      - Macros (mW)
    * - Idle
-     - 0.420
+     - 0.408
      - 0.867
-     - 1.288
+     - 1.276
      - 4.640
    * - Full load, full rate
-     - 18.583
+     - 18.630
      - 43.760
-     - 62.344
+     - 62.390
      - 206.828
    * - Full load, half rate
-     - 18.606
+     - 18.654
      - 39.761
-     - 58.367
+     - 58.415
      - 174.585
 
 .. list-table::
@@ -52,16 +52,16 @@ fakeregfiles' typical-only models, so each one is an estimate.
      - Half rate
      - Limit
    * - Top cells
-     - 2.26%
-     - 2.26%
+     - 2.19%
+     - 2.19%
      - 15%
    * - Partitions' cells
      - 1.98%
      - 2.18%
      - 15%
    * - Whole design, cells
-     - 2.07%
-     - 2.21%
+     - 2.04%
+     - 2.18%
      - 15%
 
 Both rates pass with a wide margin. The idle figure is set by the

@@ -15,3 +15,4 @@ release covers.
    integration
    rate_switch
    idle_power
+   release_notes

@@ -810,6 +810,26 @@ route. DRC is that of the detailed router, and is empty before routing.
      -
      -
      - ``top_route_seventh.rst``
+   * - release-1
+     - both
+     - clean checkout of ``8bc2ce7``, ``make signoff`` from nothing (8 threads): SIGNOFF PASS on ``wfm_channel`` (27 checks) and ``bosten_wfm`` (28 checks), ``make checks`` passes
+     - +11.5 (top)
+     - 0
+     - +3.7 (top)
+     - 0
+     - 0
+     - 4,534 um2 (top)
+     - ``release.rst``
+   * - release-chan-2
+     - ``wfm_channel``
+     - ``signoff run --release`` on release-1's partition (4 jobs), SIGNOFF PASS, 29 checks
+     - +25.3
+     - 0
+     - +8.6
+     -
+     - 0
+     - 1,633 um2
+     - ``release.rst``
    * - handoff-2
      - both
      - ``make handoff`` and ``make check-handoff`` on route-9 and top-16, 2 threads: views built; read-back fails 3 of 20 sessions on the partition and 5 of 20 on the top

@@ -8,26 +8,24 @@ built in ASAP7 with OpenROAD-flow-scripts at a 1.06 GHz fabric clock: a top
 level (`bosten_wfm`) over four copies of a hardened channel partition
 (`wfm_channel`), in three modes (`full`, `half`, `shift`).
 
-![routed top, run top-17](runs/img/bosten_wfm_routed_small.png)
+![routed top, release run release-1](runs/img/bosten_wfm_routed_small.png)
 
-**Status: not signed off.** The partition (run route-9) ends SIGNOFF PASS,
-28 checks, and its release run passes (signoff-10 and release-chan-1). The
-top (run top-17, flow of `6d9e301`) passes every sign-off check: its run
-signoff-top-17 failed only on the pending electrical row that no longer
-matched a miss, which `8bc2ce7` removed. Of the project's checks, flat shift
-hold still fails inside `u_chan2` and `u_chan3` (-4.4 and -2.9 ps at FF).
-`8bc2ce7` changes the `scan_clk` chains for that miss, and a top built with
-it has not been read yet. The record of this round is *Top routing, seventh
-round* in `runs/`.
+**Status: signed off at `8bc2ce7`.** A clean checkout of `8bc2ce7` built both
+levels from nothing with `make signoff` (release run release-1): SIGNOFF PASS
+on `wfm_channel` (27 checks) and on `bosten_wfm` (28 checks), in `full`,
+`half` and `shift`, and every project check of `make checks` passed.
+`signoff run --release` on the partition's results passed (29 checks). The
+commits after `8bc2ce7` change documents and records only. The records of the
+last round are *Top routing, seventh round* and *Release run of 8bc2ce7* in
+`runs/`, and the release notes are *Bosten-WFM 1.0 release notes*
+(`doc/release_notes.rst`).
 
 ## Targets and measured results
 
-Partition figures come from run route-9 (`ca3a1e1`, the same partition inputs
-as route-7) and its sign-off runs signoff-9 and signoff-10. Top figures come
-from run top-17 (flow of `6d9e301`), its sign-off run signoff-top-17 and
-`make checks` on it (checks-17). Bench figures come from the function runs on
-the frozen RTL (`runs/bench.rst`). Power and IR figures rest on the
-fakeregfiles' typical-only models and are estimates.
+All layout figures come from release run release-1, the clean-checkout
+`make signoff` of `8bc2ce7` (`runs/release.rst`). Bench figures come from the
+function runs on the frozen RTL (`runs/bench.rst`). Power and IR figures rest
+on the fakeregfiles' typical-only models and are estimates.
 
 | Target (specification) | Limit | Measured | From |
 |---|---|---|---|
@@ -36,24 +34,24 @@ fakeregfiles' typical-only models and are estimates.
 | Write latency at full rate | at most 16.49 ns | 12.32 ns | bench `+test=latency` |
 | Write latency at half rate | at most 24.49 ns | 19.5 ns | bench `+test=latency` |
 | Rate switch under traffic: no lost, reordered or duplicated flit, resume within 64 lclk | pass | passes | bench `+test=rate_switch` |
-| Setup at SS with 5% OCV, every mode | slack at least 0 | partition +25.3 ps; top +10.4 ps | signoff-10, signoff-top-17 |
-| Hold at every corner and mode | slack at least 0 | partition +8.6 ps; top +3.2 ps (FF); flat shift hold inside `u_chan2` -4.4 ps (FF), fails | signoff-10, signoff-top-17; checks-17 |
-| Slew on signal pins | at most 320 ps | partition passes; top 317.8 ps at SS | signoff-top-17 |
-| Clock slew at TT | at most 60 ps | top 32.6 ps | signoff-top-17 |
-| SLVT share | at most 32% | partition 21.7%, top 14.6%, whole design 18.9% | checks-17 |
-| Utilization at RTL freeze | 54% | partition 54.9%, top 51.6% (checks-17), 54.1% (floorplan rule, top-16) | `make check-utilization`; `scripts/check_floorplan.tcl` |
+| Setup at SS with 5% OCV, every mode | slack at least 0 | partition +25.3 ps; top +11.5 ps | release-1 |
+| Hold at every corner and mode | slack at least 0 | partition +8.6 ps; top +3.7 ps (FF); flat shift hold inside the partitions at least +8.9 ps (FF) | release-1 |
+| Slew on signal pins | at most 320 ps | partition passes; top 319.7 ps at SS | release-1 |
+| Clock slew at TT | at most 60 ps | top 34.4 ps | release-1 |
+| SLVT share | at most 32% | partition 21.7%, top 14.6%, whole design 18.9% | release-1 |
+| Utilization at RTL freeze | 54% | partition 54.9%, top 51.6% | `make check-utilization`; `scripts/check_floorplan.tcl` |
 | Channels between partitions | at most 12 um | 3.078 um | floorplan, `runs/rtl_freeze.rst` |
-| Die area | top at most 35,500 um2, partition at most 5,400 um2 | 35,488 um2 and 5,393.7 um2 | signoff-top-17, signoff-10 |
-| Skew per clock in a partition | 80 ps | fclk 53.7 ps, lclk 59.1 ps at SS | checks-17 |
-| fclk skew across the hierarchy | 100 ps | 88.2 ps at SS, 54.7 ps at FF | checks-17 |
-| Insertion, lclk through the mux | 420 ps | 384.6 ps at SS (half) | checks-17 |
-| Insertion, fclk at any sink | 600 ps | 533.0 ps at SS, 307.2 ps at FF | checks-17 |
-| Idle standard-cell power against full load | at most 15% | whole design 2.07% (full), 2.21% (half), estimates | checks-16, *Bosten-WFM idle power* |
-| Gray pointer bit-to-bit skew | 400 ps | at most 126.2 ps at SS | checks-17 |
-| Static IR drop | 3% (1.0% partition, 2.0% top) | top 1.13% VDD, 1.35% VSS (signoff-top-17); partition 0.73% VDD, 0.67% VSS (signoff-10, and checks-17 with sign-off's activity); estimates | sign-off, checks-17 |
+| Die area | top at most 35,500 um2, partition at most 5,400 um2 | 35,488 um2 and 5,393.7 um2 | release-1 |
+| Skew per clock in a partition | 80 ps | fclk 53.7 ps, lclk 59.1 ps at SS | release-1 |
+| fclk skew across the hierarchy | 100 ps | 88.7 ps at SS, 59.9 ps at FF | release-1 |
+| Insertion, lclk through the mux | 420 ps | 384.6 ps at SS (half) | release-1 |
+| Insertion, fclk at any sink | 600 ps | 536.6 ps at SS, 315.5 ps at FF | release-1 |
+| Idle standard-cell power against full load | at most 15% | whole design 2.04% (full), 2.18% (half), estimates | release-1, *Bosten-WFM idle power* |
+| Gray pointer bit-to-bit skew | 400 ps | at most 126.2 ps at SS | release-1 |
+| Static IR drop | 3% (1.0% partition, 2.0% top) | top 1.13% VDD, 1.35% VSS; partition 0.73% VDD, 0.67% VSS; sums 1.85% and 2.02%; estimates | release-1 |
 | Coverage, lines and branches | 90% | top 99.9% / 99.4%, partition 99.7% / 99.4% | `runs/bench.rst` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 19, partition 26 / 20 | `runs/bench.rst` |
-| Cells | about 21,000 a partition, 17,000 top | 8,015 and 22,970 at synthesis (EPOCHS = 8) | signoff-10, signoff-top-17 |
+| Cells | about 21,000 a partition, 17,000 top | 8,015 and 22,970 at synthesis (EPOCHS = 8) | release-1 |
 
 Rate switch figures for each channel and direction, and what the bench leaves
 out, are in *Bosten-WFM rate switch results* (`doc/rate_switch.rst`), and idle
@@ -63,7 +61,8 @@ power in *Bosten-WFM idle power* (`doc/idle_power.rst`).
 
 Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table
-  (`doc/design_review.rst`) and integration notes (`doc/integration.rst`).
+  (`doc/design_review.rst`), integration notes (`doc/integration.rst`) and
+  release notes (`doc/release_notes.rst`).
 - Murphi models of the fence protocol (`make model`, outside CI). Both faults
   that the message model found are fixed in the RTL and are bench tests that
   fail without the fix (`runs/bench.rst`, Model counterexamples).
@@ -71,48 +70,31 @@ Closed:
   eleven runs pass, among them a wake run that sees closed lclk root gates at
   the ports. Coverage and mutants pass at both levels and run in CI.
 - Constraints for `full`, `half` and `shift` at both levels.
-- The partition from RTL to GDS with `make signoff-chan`: SIGNOFF PASS, 28
-  checks (signoff-9 and, with the wake run, signoff-10), and its release run
-  passes (release-chan-1).
-- The top's sign-off checks on top-17, electrical among them: the scan port
-  buffers that global placement left over the partitions now move to the
-  strip above them, and the worst slew at SS is 317.8 ps (651.5 ps on
-  top-16). A buffer stands on every PHY port in a band of rows under the
-  partitions, with the die unchanged (*Port buffers under the partitions*).
-- fclk skew across the hierarchy (88.2 ps at SS) and the free branch balance
-  (-9.6 ps), after the tree stage trims the tree builder's late delay buffers
-  (*Top routing, seventh round*).
-- The project's checks on top-17 other than flat shift hold: scan shift (24
-  chains of 13,574 flops at the top, 4 of 1,880 in the partition), the
+- Both levels from RTL to GDS in one clean-checkout `make signoff` at
+  `8bc2ce7`, SIGNOFF PASS on each, and every project check passes: scan shift
+  (24 chains of 13,574 flops at the top, 4 of 1,880 in the partition), the
   four-state power-up run, idle power, utilization and SLVT share, Gray skew,
-  insertion and skew at both levels, IR shares and flat timing in `full` and
-  `half`. Each check was seen to fail on a bad input (the `*-fault` targets
-  and the records), the floorplan rules' band clearance too.
-- Hand-off views of route-9 and top-16 (`make handoff`): GDS, LEF, Liberty
-  of every mode at three corners, netlists, SPEF and SDC for both levels.
-- Mutant survivor 10 is proved harmless outside resets (`make proofs`,
-  `runs/bench.rst`).
+  insertion and skew at both levels, IR shares, and flat timing in every mode,
+  flat shift hold inside the partitions included. Each check was seen to fail
+  on a bad input (the `*-fault` targets and the records).
+- `signoff run --release` on the partition (29 checks).
 - CI (`bash .ci/run`) passed from a clean clone with an empty HOME at
-  `aa89a63` and again at `378e92d` (7 steps, 0 failed, about 16 minutes).
+  `da0f211` (7 steps, 0 failed), whose flow scripts are those of `8bc2ce7`
+  but for the `scan_clk` chain aim.
+- Mutant survivor 10 is proved harmless outside resets (`make proofs`).
 
 Open:
-- Flat shift hold inside `u_chan2` and `u_chan3`, -4.4 and -2.9 ps at FF on
-  top-17 (`signoff/pending`). Their `scan_clk` pins came about 9 ps after their
-  `fclk` pins at FF after routing, because the chains were sized for the mean
-  of both corners. `8bc2ce7` sizes them to come 5 ps early at FF. No top built
-  with that change had been read when this was written.
-- The read-back of the hand-off views (`make check-handoff`, on top-16) fails
-  3 of 20 sessions on the partition and 5 of 20 on the top. The top's `shift`
-  views differed from the routed netlist on the `scan_in` ports, the nets that
-  top-17 mends. At SS a few other ports of both levels lie just outside the
-  tolerance (a view at most 10 ps more optimistic and at most 25 ps more
-  pessimistic than the netlist), the partition's `in_data[139]` by 3.2 ps.
-- No clean-checkout `make signoff` has given its result at this commit.
-  Top-17 was built in the main checkout with `make top-cts` and
-  `make top-final`.
+- `signoff run --release` on the top and the hand-off read-back of
+  release-1 had not finished when this was written; the last hand-off views
+  read back (handoff-2, on top-16) failed 3 of 20 sessions on the partition
+  and 5 of 20 on the top, on ports just outside the tolerance at SS and on
+  the `scan_in` ports that top-17 mended.
+- The worst signal slew of the top lies 0.3 ps under its 320 ps limit
+  (`u_dispatch/_4133_/Y`, release-1).
 - Mutant survivors 7, 9, 17 and 92 are argued, not killed or proved, and 10
-  is proved only outside resets (`runs/bench.rst`). Release 1.0 is not made,
-  since the top is not signed off.
+  is proved only outside resets (`runs/bench.rst`). The rate mux's formal run
+  holds only without resets after power-up.
+- Figures that rest on the fakeregfiles' typical-only models are estimates.
 
 ## Layout of the repository
 
