@@ -8,17 +8,17 @@ so you receive views for two levels. The ports and registers are specified in
 
 Each figure on this page names the run that made it. Figures that rest on the
 pool and FIFO macros' fakeregfile models, which have a typical view only, are
-estimates. The design is not signed off yet, and the figures of its final
-sign-off will replace those of the runs named here.
+estimates. The figures come from release run release-1, a clean-checkout
+``make signoff`` of ``8bc2ce7`` that signs off both levels, unless another run
+is named.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes every view from the routed database of each level into
 ``BUILD/handoff/wfm_channel`` and ``BUILD/handoff/bosten_wfm``, and
-``make check-handoff`` reads them back. The views have been built from the
-partition's run route-5, whose sign-off passes, and the top's run top-10,
-which is not signed off (see the runs table).
+``make check-handoff`` reads them back. The views of this release were built
+from release-1's routed databases (run handoff-3).
 
 .. list-table::
    :header-rows: 1
@@ -89,12 +89,12 @@ Note the following limits of the Liberty views:
   SPEF, because by the view hold slack there is too large, by up to 108 ps on
   the partition (``chan_busy``) and 268 ps on the top in shift (run
   handoff-1).
-* The top's ``shift`` views differ from the netlist by up to 44.7 ps on the
-  ``scan_in`` ports, whose port buffers stand about 170 um from the ports
-  (run handoff-2). Time shift at the top with the netlist and SPEF. The other
-  views agree with the netlist within 10 ps on the optimistic side and 25 ps
-  on the pessimistic side at every port but a few at the slow corner, the
-  worst the partition's ``in_data[139]``, 13.2 ps optimistic for input hold.
+* The views agree with the netlist within 10 ps on the optimistic side and
+  25 ps on the pessimistic side at almost every port. The read-back of
+  handoff-3 in the run records lists the ports that lie outside. A Liberty
+  pin carries a lumped capacitance, so an input whose wire inside the block
+  is long comes out a few ps optimistic for input hold (the partition's
+  ``in_data[139]``, 13.2 ps, run handoff-2).
 * The pool and FIFO macros (``fakeregfile_128x64``, ``fakeregfile_64x64``)
   have a typical Liberty view only, so every timing figure that rests on them
   is an estimate. The block's constraints give them a 10% derate at every
@@ -105,8 +105,8 @@ For each budget that counts from a clock's mean arrival at the registers, the
 SDC files name the register nearest that arrival as ``-reference_pin``. The
 budgets that count from a clock port name the clock alone. The files' first
 lines give the clocks' mean arrival at each corner (for example ``fclk`` at
-203.6 ps on the partition and 508.2 ps on the top at the slow corner, run
-handoff-1), which you add to a budget where you time against the clock pin
+209.9 ps on the partition and 503.7 ps on the top at the slow corner, run
+handoff-3), which you add to a budget where you time against the clock pin
 instead. They name the top's PHY clocks as reaching no register of the top.
 
 The top's views contain the partitions as instances of ``wfm_channel``, so you
@@ -192,24 +192,25 @@ the slow corner. Its grid has the following layers.
 
 Feed the block through its M7 straps, which are its only supply pins. Drop
 your grid from M8 onto every M7 strap of both rails, because the block's IR
-figures take every M7 pin shape as an ideal supply. Sign-off run
-signoff-top-10 fed ``VDD`` over its 90 pin shapes on M7 in this way.
+figures take every M7 pin shape as an ideal supply. Sign-off fed each rail
+over its 91 pin shapes on M7 in this way (release-1).
 
 The specification's static IR limit is 3% per rail, counted from the block's
 M7 pins, and it is shared as 1.0% inside a partition and 2.0% at the top. Any
 drop in your grid before those pins is yours to budget (*Bosten-WFM plan*,
 section IR drop). Sign-off takes each macro to draw 3 mW on top of its
 Liberty power, and on that basis the block draws
-321.2 mW at the typical corner (0.70 V) on the testbench's workload (sign-off
-run signoff-top-10b on run top-10, an estimate). Keep ``CTRL.GATE_EN`` set, its
+320.4 mW at the typical corner (0.70 V) on the testbench's workload
+(release-1, an estimate). Keep ``CTRL.GATE_EN`` set, its
 reset value, because the specification's idle power limit assumes that the
 ``fclk`` root gate closes when the block is idle.
 
 The M6 pairs over the partitions were added after run top-10, to carry each
 partition's load onto its M5 straps at mid-height and at its top edge (record
-*Static IR drop at the top level*, section The fix). The views of run
-handoff-1 come from top-10 and do not contain them. The pairs' offsets follow
-the partition's height of 125.01 um.
+*Static IR drop at the top level*, section The fix). The pairs' offsets
+follow the partition's height of 125.01 um. With them sign-off reads 1.13%
+(VDD) and 1.35% (VSS) at the top and 0.73% and 0.67% in the partition
+(release-1, estimates).
 
 Clocks
 ------
@@ -261,23 +262,23 @@ can take it as the insertion delay of the block's clock pin.
    * - ``fclk``
      - Mean arrival at the top's registers, slow, typical, fast
      -
-     - 508.2, 365.8, 284.2
-     - top-10 (handoff-1)
+     - 503.7, 362.8, 281.9
+     - release-1 (handoff-3)
    * - ``fclk``
      - Port to any sink, partition sinks included, slow and fast
      - 600
-     - 554.8, 339.5
-     - top-10 (checks-10)
+     - 536.6, 315.5
+     - release-1 (``make check-skew``)
    * - ``lclk_hi<c>``, ``lclk_lo<c>``
      - Port to any sink through the rate mux, slow, full and half rate
      - 420
-     - 380.3, 381.7
-     - route-4 (``make check-skew``)
+     - 384.0, 384.6
+     - release-1 (``make check-skew``)
    * - ``scan_clk``
      - Mean arrival at the top's registers in shift, slow
      -
-     - 634
-     - top-10
+     - 547.1
+     - release-1 (handoff-3)
 
 The PHY budgets count from the lclk ports, so the lclk insertion lies inside
 the block's share of each PHY transfer, and you need not balance your PHY's
@@ -498,5 +499,5 @@ return to functional operation.
 Open items
 ----------
 
-The open items and their figures are listed in the README's status and in
-``signoff/pending``.
+No item is pending at either level. The points that stay open, with their
+figures, are listed in *Bosten-WFM 1.0 release notes*, section What is open.
