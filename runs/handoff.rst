@@ -208,3 +208,36 @@ electrical row of signoff-top-16b. The ``scan_clk`` miss of handoff-1 is gone,
 since ``scan_clk`` now has its buffer beside the port. The other ports that
 lie outside the bounds were not traced. Until the ``scan_in`` nets are
 mended, time shift at the top with the netlist and SPEF.
+
+Views of release-1 (run handoff-3)
+----------------------------------
+
+``make handoff`` and ``make check-handoff`` ran in the clean clone of
+``8bc2ce7`` right after its ``make signoff`` (release run release-1, 2 threads
+a session). ``make handoff`` built both levels' views in 13 minutes. The
+partition is rebuilt from the same inputs as route-9, and its read-back is the
+same as handoff-2, 3 of 20 sessions failing on one port each::
+
+  FAIL  wfm_channel view full slow input hold by the view       369 ports from -25 to +10 ps, 1 outside,
+        largest difference +13.22 ps (in_data[139] view -122.75 netlist -135.97)
+  FAIL  wfm_channel view shift slow input hold by the view       373 ports from -25 to +10 ps, 1 outside,
+        largest difference -15.82 ps (phy_rx_ack[6] view 300.44 netlist 316.26)
+
+At the top the ``scan_in`` ports no longer stand out. In ``full`` and ``half``
+at the slow corner, 10 of the byte-enable inputs come out optimistic for
+setup by the view, up to 20.6 ps, and 15 in ``shift``, up to 26.0 ps::
+
+  FAIL  bosten_wfm view full slow setup by the view            1594 ports from -25 to +10 ps, 10 outside,
+        largest difference +20.56 ps (wr_byte_en[29] view 1061.16 netlist 1040.60)
+  FAIL  bosten_wfm view shift slow setup by the view            1642 ports from -25 to +10 ps, 15 outside,
+        largest difference +25.98 ps (wr_byte_en[29] view 9892.74 netlist 9866.76)
+
+The top's sessions at the typical and fast corners had not ended when this
+record was written, so the top's count of failing sessions is at least 3 of
+20 (the slow corner of each mode).
+
+Each ``wr_byte_en`` bit fans out to the pool's write logic across the strip,
+and the view gives its pin a lumped capacitance, so the netlist's slower edge
+through the wire's resistance is missing from the view. The cause was read
+from the figures, not traced path by path. Time these inputs with the netlist
+and SPEF, as *Bosten-WFM integration notes* says for the outputs' hold.
