@@ -31,7 +31,7 @@ every check of the project's own passes on the result.
      - SIGNOFF PASS, 28 checks
    * - ``signoff run --release``
      - SIGNOFF PASS, 29 checks
-     - see the run records
+     - SIGNOFF PASS, 30 checks
    * - Setup at SS with 5% OCV, worst
      - +25.3 ps
      - +11.5 ps
@@ -65,10 +65,12 @@ No item is pending at either level. These points stay open:
 * The worst signal slew of the top lies 0.3 ps under its limit of 320 ps
   (``u_dispatch/_4133_/Y``, 319.7 ps at SS).
 * The read-back of the hand-off views holds each view to 10 ps on the
-  optimistic side and 25 ps on the pessimistic side of the routed netlist. On
-  the previous views a few ports lay just outside that at SS, the worst the
-  partition's ``in_data[139]`` by 3.2 ps. The run records give the figures of
-  this release's views.
+  optimistic side and 25 ps on the pessimistic side of the routed netlist. It
+  fails 3 of 20 sessions on the partition, one port each at SS (the worst
+  ``in_data[139]``, 13.2 ps optimistic for input hold), and at the top's slow
+  corner up to 15 ``wr_byte_en`` inputs are up to 26.0 ps optimistic for
+  setup by the view (run handoff-3). Time those inputs with the netlist and
+  SPEF.
 * Mutant survivors 7, 9, 17 and 92 are argued, not killed or proved, and
   survivor 10 is proved harmless only outside resets.
 

@@ -4,7 +4,7 @@ Release run of 8bc2ce7 (release-1)
 A clean clone of ``8bc2ce7`` was built from nothing with ``make signoff``
 (8 threads; the build folder empty, no stage reused), and then
 ``make handoff`` and ``make check-handoff`` ran in the same clone. Sign-off
-with the release bars (``signoff run --release``, 4 jobs a level) ran from a
+with the release bars (``signoff run --release``, 4 and 8 jobs) ran from a
 second clone of the same commit, on the first clone's results, because the
 lock check compares the project with the locked limits beside the checkout
 and the first clone stood elsewhere, where that check is not applicable.
@@ -21,9 +21,18 @@ them::
    PASS  full  slow fclk skew across the hierarchy         88.7 ps over 8346 sinks (target 100)
    PASS  flat_timing bosten_wfm: all 6 sessions passed
 
-The partition's release run ended::
+The release runs ended::
 
    SIGNOFF PASS wfm_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bosten_wfm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A first release run of the top, from the second clone with the results given
+by ``-D``, failed levels and record, because that clone held no sign-off run
+of the partition: levels found no run of its own that had judged the
+partition's GDS, and the top's power left out the partitions (113.25 mW
+against the recorded 320.38 mW). With the second clone's ``build`` linked to
+the first clone's, where ``make signoff`` had judged the partition, the run
+above passed both.
 
 The tree stage and the router repeated top-17's tree exactly (the same 18
 delay buffers trimmed, the same gaps), except for the ``scan_clk`` chains,

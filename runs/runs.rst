@@ -830,6 +830,16 @@ route. DRC is that of the detailed router, and is empty before routing.
      - 0
      - 1,633 um2
      - ``release.rst``
+   * - release-top-1
+     - ``bosten_wfm``
+     - ``signoff run --release`` on release-1's top (8 jobs), SIGNOFF PASS, 30 checks; a first try with the results given by ``-D`` from a clone without the partition's sign-off run failed levels and record
+     - +11.5
+     - 0
+     - +3.7
+     -
+     - 0
+     - 4,534 um2
+     - ``release.rst``
    * - handoff-3
      - both
      - ``make handoff`` and ``make check-handoff`` on release-1 (clean clone of ``8bc2ce7``, 2 threads): views built; read-back fails 3 of 20 sessions on the partition (one port each) and at least 3 on the top (``wr_byte_en`` setup by the view up to 26.0 ps optimistic at SS)

@@ -14,7 +14,8 @@ level (`bosten_wfm`) over four copies of a hardened channel partition
 levels from nothing with `make signoff` (release run release-1): SIGNOFF PASS
 on `wfm_channel` (27 checks) and on `bosten_wfm` (28 checks), in `full`,
 `half` and `shift`, and every project check of `make checks` passed.
-`signoff run --release` on the partition's results passed (29 checks). The
+`signoff run --release` passed on both levels' results (29 checks on the
+partition, 30 on the top). The
 commits after `8bc2ce7` change documents and records only. The records of the
 last round are *Top routing, seventh round* and *Release run of 8bc2ce7* in
 `runs/`, and the release notes are *Bosten-WFM 1.0 release notes*
@@ -77,7 +78,8 @@ Closed:
   insertion and skew at both levels, IR shares, and flat timing in every mode,
   flat shift hold inside the partitions included. Each check was seen to fail
   on a bad input (the `*-fault` targets and the records).
-- `signoff run --release` on the partition (29 checks).
+- `signoff run --release` on both levels (29 and 30 checks), release 1.0
+  (*Bosten-WFM 1.0 release notes*).
 - CI (`bash .ci/run`) passed from a clean clone with an empty HOME at
   `da0f211` (7 steps, 0 failed), whose flow scripts are those of `8bc2ce7`
   but for the `scan_clk` chain aim.
