@@ -67,9 +67,9 @@ No item is pending at either level. These points stay open:
 * The read-back of the hand-off views holds each view to 10 ps on the
   optimistic side and 25 ps on the pessimistic side of the routed netlist. It
   fails 3 of 20 sessions on the partition, one port each at SS (the worst
-  ``in_data[139]``, 13.2 ps optimistic for input hold), and at the top's slow
-  corner up to 15 ``wr_byte_en`` inputs are up to 26.0 ps optimistic for
-  setup by the view (run handoff-3). Time those inputs with the netlist and
+  ``in_data[139]``, 13.2 ps optimistic for input hold), and 4 of 20 on the
+  top, where up to 15 ``wr_byte_en`` inputs are up to 26.0 ps optimistic for
+  setup by the view at SS (run handoff-3). Time those inputs with the netlist and
   SPEF.
 * Mutant survivors 7, 9, 17 and 92 are argued, not killed or proved, and
   survivor 10 is proved harmless only outside resets.

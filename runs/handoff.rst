@@ -232,9 +232,10 @@ setup by the view, up to 20.6 ps, and 15 in ``shift``, up to 26.0 ps::
   FAIL  bosten_wfm view shift slow setup by the view            1642 ports from -25 to +10 ps, 15 outside,
         largest difference +25.98 ps (wr_byte_en[29] view 9892.74 netlist 9866.76)
 
-The top's sessions at the typical and fast corners had not ended when this
-record was written, so the top's count of failing sessions is at least 3 of
-20 (the slow corner of each mode).
+The top fails 4 of 20 sessions: the slow corner of each mode and ``shift`` at
+the typical corner (``wr_byte_en[29]``, 10.9 ps)::
+
+  FAIL  handoff check bosten_wfm: 4 of 20 sessions failed
 
 Each ``wr_byte_en`` bit fans out to the pool's write logic across the strip,
 and the view gives its pin a lumped capacitance, so the netlist's slower edge

@@ -842,7 +842,7 @@ route. DRC is that of the detailed router, and is empty before routing.
      - ``release.rst``
    * - handoff-3
      - both
-     - ``make handoff`` and ``make check-handoff`` on release-1 (clean clone of ``8bc2ce7``, 2 threads): views built; read-back fails 3 of 20 sessions on the partition (one port each) and at least 3 on the top (``wr_byte_en`` setup by the view up to 26.0 ps optimistic at SS)
+     - ``make handoff`` and ``make check-handoff`` on release-1 (clean clone of ``8bc2ce7``, 2 threads): views built; read-back fails 3 of 20 sessions on the partition (one port each) and 4 of 20 on the top (``wr_byte_en`` setup by the view up to 26.0 ps optimistic at SS)
      -
      -
      -

@@ -88,11 +88,10 @@ Closed:
 Open:
 - The read-back of release-1's hand-off views (handoff-3, `runs/handoff.rst`)
   fails 3 of 20 sessions on the partition, one port each just outside the
-  tolerance at SS (`in_data[139]` 13.2 ps optimistic for input hold), and at
-  least 3 on the top, where up to 15 `wr_byte_en` inputs come out up to
+  tolerance at SS (`in_data[139]` 13.2 ps optimistic for input hold), and 4
+  of 20 on the top, where up to 15 `wr_byte_en` inputs come out up to
   26.0 ps optimistic for setup by the view at SS. Time those inputs with the
-  netlist and SPEF. The top's typical and fast sessions had not ended when
-  this was written.
+  netlist and SPEF.
 - The worst signal slew of the top lies 0.3 ps under its 320 ps limit
   (`u_dispatch/_4133_/Y`, release-1).
 - Mutant survivors 7, 9, 17 and 92 are argued, not killed or proved, and 10
