@@ -942,3 +942,15 @@ Function checks (``signoff run --only lock,design,bench,coverage,mutants``):
      - 99.7% lines, 99.4% branches, pass
      - 26 of 30 / 20 of 20, pass
      - ``bench.rst``
+   * - function-6
+     - ``wfm_channel``
+     - ``signoff run --only lock,design,bench,mutants`` (2 jobs) with the crossing FIFO harness added, bench passes
+     - not run
+     - 26 of 30 / 20 of 20, pass (survivors 7, 9, 10, 17)
+     - ``bench.rst``
+   * - ci-da0f211
+     - both
+     - ``bash .ci/run`` from a clean clone of ``da0f211`` with an empty HOME (4 threads): 7 steps, 0 failed
+     - pass (CI's coverage step)
+     - pass (CI's mutant step)
+     - README

@@ -40,7 +40,7 @@ on the fakeregfiles' typical-only models and are estimates.
 | Slew on signal pins | at most 320 ps | partition passes; top 319.7 ps at SS | release-1 |
 | Clock slew at TT | at most 60 ps | top 34.4 ps | release-1 |
 | SLVT share | at most 32% | partition 21.7%, top 14.6%, whole design 18.9% | release-1 |
-| Utilization at RTL freeze | 54% | partition 54.9%, top 51.6% | `make check-utilization`; `scripts/check_floorplan.tcl` |
+| Utilization at RTL freeze | 54% | partition 54.9%, top 51.6% | release-1 (`make check-utilization`) |
 | Channels between partitions | at most 12 um | 3.078 um | floorplan, `runs/rtl_freeze.rst` |
 | Die area | top at most 35,500 um2, partition at most 5,400 um2 | 35,488 um2 and 5,393.7 um2 | release-1 |
 | Skew per clock in a partition | 80 ps | fclk 53.7 ps, lclk 59.1 ps at SS | release-1 |
@@ -81,8 +81,8 @@ Closed:
 - `signoff run --release` on both levels (29 and 30 checks), release 1.0
   (*Bosten-WFM 1.0 release notes*).
 - CI (`bash .ci/run`) passed from a clean clone with an empty HOME at
-  `da0f211` (7 steps, 0 failed), whose flow scripts are those of `8bc2ce7`
-  but for the `scan_clk` chain aim.
+  `da0f211` (7 steps, 0 failed), whose flow scripts are those of `8bc2ce7`.
+  The commits after it change documents, records and `signoff/pending`.
 - Mutant survivor 10 is proved harmless outside resets (`make proofs`).
 
 Open:
