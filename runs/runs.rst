@@ -954,3 +954,9 @@ Function checks (``signoff run --only lock,design,bench,coverage,mutants``):
      - pass (CI's coverage step)
      - pass (CI's mutant step)
      - README
+   * - ci-4cad334
+     - both
+     - ``bash .ci/run`` from a clean clone of ``4cad334`` with an empty HOME (4 threads): 7 steps, 0 failed
+     - pass (CI's coverage step)
+     - pass (CI's mutant step)
+     - README

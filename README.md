@@ -81,8 +81,8 @@ Closed:
 - `signoff run --release` on both levels (29 and 30 checks), release 1.0
   (*Bosten-WFM 1.0 release notes*).
 - CI (`bash .ci/run`) passed from a clean clone with an empty HOME at
-  `da0f211` (7 steps, 0 failed), whose flow scripts are those of `8bc2ce7`.
-  The commits after it change documents, records and `signoff/pending`.
+  `da0f211` and again at `4cad334` (7 steps, 0 failed each), whose flow
+  scripts are those of `8bc2ce7`.
 - Mutant survivor 10 is proved harmless outside resets (`make proofs`).
 
 Open:
