@@ -119,7 +119,12 @@ writes than required is always allowed.
 Releases are grouped into fence epochs. The open epoch collects releases in a
 64-bit unit mask. It closes at the end of any cycle in which it holds a release
 and fewer than ``EPOCHS`` (8) epochs are in flight. On closing, one marker per
-channel is queued behind every write accepted to that channel so far. When all
+channel is queued behind every write accepted to that channel so far. The
+marker is sent beside the last of those writes, or beside the first write of
+its channel that is sent after them and after the channel's earlier markers,
+or alone while the channel has nothing else to send. Between a channel's
+previous marker and this one, at most one write accepted after the epoch
+closed is therefore sent ahead of it. When all
 four channels have returned the marker of the oldest epoch in flight, that epoch
 retires: ``ack_valid`` is high for one cycle with ``ack_units`` set to its mask.
 Epochs retire in the order in which they closed, at most one per cycle.

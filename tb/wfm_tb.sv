@@ -204,6 +204,40 @@ module wfm_tb;
   real trace_to_ns = -1.0;
   longint reset_release_cycle = 0;
   bit gate_enabled = 1;
+  longint release_join[UNITS][$];
+  int order_base[CHANNELS];
+  int order_late_max = 0;
+  int order_checks = 0;
+
+  // A marker rides beside the first beat of its channel that is sent once its epoch's writes and
+  // the channel's earlier markers have gone, so it follows at most one write accepted after its
+  // epoch closed. The bench bounds that close by the next epoch's first release, plus the
+  // release input register.
+  localparam int ORDER_SLACK_CYCLES = 2;
+
+  task automatic check_marker_order(int epoch, longint next_join);
+    int first;
+    int last;
+    int late;
+    if (epoch < 0 || link_reset_seen)
+      return;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (marker_cover_pos[c].size() <= epoch)
+        continue;
+      first = (epoch == 0) ? order_base[c] : marker_cover_pos[c][epoch - 1];
+      last = marker_cover_pos[c][epoch];
+      late = 0;
+      for (int i = first; i < last; i++)
+        if (fence.writes[fence.received[c][i]].cycle > next_join + ORDER_SLACK_CYCLES)
+          late++;
+      order_checks++;
+      if (late > order_late_max)
+        order_late_max = late;
+      if (late > 1)
+        fail($sformatf("channel %0d: marker of epoch %0d follows %0d writes accepted after cycle %0d, when the next epoch had a release",
+                       c, epoch, late, next_join + ORDER_SLACK_CYCLES));
+    end
+  endtask
 
   always @(posedge fclk) begin
     real now;
@@ -227,6 +261,16 @@ module wfm_tb;
 
     // acks first, since a release accepted at this edge cannot be in this word
     if (ack_valid && reset_edges < 2 && outputs_judged) begin
+      longint first_join;
+      first_join = 64'h7FFF_FFFF_FFFF_FFFF;
+      for (int u = 0; u < UNITS; u++)
+        if (ack_units[u] && release_join[u].size() != 0) begin
+          longint joined;
+          joined = release_join[u].pop_front();
+          if (joined < first_join)
+            first_join = joined;
+        end
+      check_marker_order(int'(count_acks) - 1, first_join);
       fence.ack(ack_units, now, errors);
       fail_all("", errors);
       count_acks++;
@@ -239,13 +283,18 @@ module wfm_tb;
         if (join_pending[u]) begin
           join_cycle_of[u] = cycle;
           join_pending[u] = 0;
+          if (release_join[u].size() != 0)
+            release_join[u][release_join[u].size() - 1] = cycle;
         end
       last_activity_cycle = cycle;
       if (ack_log_on)
         ack_times.push_back(now);
     end
-    if (reset_edges == 1)
+    if (reset_edges == 1) begin
       fence.fabric_reset(now);
+      for (int u = 0; u < UNITS; u++)
+        release_join[u].delete();
+    end
 
     // writes
     if (wr_valid && wr_ready) begin
@@ -276,6 +325,7 @@ module wfm_tb;
       last_release_unit = int'(rel_data[5:0]);
       if (fclk_rst_n) begin
         fence.add_release(int'(rel_data[5:0]), cycle, now);
+        release_join[rel_data[5:0]].push_back(cycle);
         count_releases++;
       end
     end
@@ -672,8 +722,11 @@ module wfm_tb;
       join_before_of[u] = -1000;
       join_pending[u] = 0;
     end
-    for (int c = 0; c < CHANNELS; c++)
+    for (int c = 0; c < CHANNELS; c++) begin
       marker_epochs[c].delete();
+      marker_cover_pos[c].delete();
+      order_base[c] = fence.marker_received(c);
+    end
     $display("[%0.3f ns] fclk_rst_n released", $realtime);
   endtask
 
@@ -877,6 +930,8 @@ module wfm_tb;
                fence.lost_count[c]);
     if (fence.releases_dropped != 0)
       $display("%0d releases dropped by fabric resets", fence.releases_dropped);
+    $display("marker order: %0d markers checked, at most %0d writes of a later epoch ahead of one (1 allowed)",
+             order_checks, order_late_max);
     $display("[%0.3f ns] %0d writes, %0d releases, %0d ack words, %0d errors", $realtime,
              fence.writes.size(), fence.releases_accepted, fence.ack_words, error_count);
     if (error_count == 0)

@@ -178,6 +178,7 @@ module wfm_tb_link #(
                                CHANNEL, events[i].epoch, events[i].epoch));
           end
           marker_epochs[CHANNEL].push_back(events[i].epoch);
+          marker_cover_pos[CHANNEL].push_back(fence.marker_received(CHANNEL));
           remote_markers[CHANNEL]++;
           remote_count[CHANNEL] = (remote_count[CHANNEL] + 1) % ACK_COUNT_MOD;
           item.due_ns = launch_ns + remote_delay_ns;

@@ -38,6 +38,7 @@ package wfm_tb_pkg;
   int remote_count[CHANNELS];
   int remote_markers[CHANNELS];
   int marker_epochs[CHANNELS][$];
+  int marker_cover_pos[CHANNELS][$];
   bit echo_published[CHANNELS];
   int sync_count[CHANNELS];
 
