@@ -28,6 +28,18 @@ sdc = ["flow/sdc/wfm_channel/half.sdc"]
 name = "shift"
 sdc = ["flow/sdc/wfm_channel/shift.sdc"]
 
+# partition bench
+# The top's bench cannot see chan_busy, so this one drives the partition's own
+# ports and checks chan_busy against the markers taken and returned, with fclk
+# slower than lclk_hi in part of each run.
+[[extra_bench]]
+top = "wfm_chan_tb"
+files = ["tb/wfm_ref_pkg.sv", "tb/wfm_tb_pkg.sv", "tb/wfm_tb_link.sv", "tb/wfm_chan_tb.sv"]
+inc = []
+plusargs = ["+test=busy +seed=1", "+test=busy +seed=2"]
+defines = []
+timescale = "1ns/1ps"
+
 # crossing FIFO storage
 [[macro]]
 name = "fakeregfile_64x64"
