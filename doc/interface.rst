@@ -23,7 +23,7 @@ Clocks and resets
      - Description
    * - ``fclk``
      - in
-     - Fabric clock, 1.06 GHz (943.4 ps). Fabric, release, ack and AHB-Lite ports.
+     - Fabric clock, 1.06 GHz (943.4 ps). Fabric, release, ack and AHB-Lite ports. It may run slower, with any period up to 10 ns, and the port rules hold at that rate. The latencies and the rate switch's resume time are given at 1.06 GHz.
    * - ``fclk_rst_n``
      - in
      - Reset of the fclk domain and AHB-Lite ``HRESETn``. Asserted asynchronously, released through a synchronizer in each clock branch.
@@ -480,7 +480,7 @@ The partition's ports keep the top's names without the channel digit
      - Marker lane. A marker beside a beat follows that beat. Alone it is a marker-only word.
    * - ``in_ready``
      - out
-     - Registered credit. Up to 8 words may still arrive after it falls, and they are taken.
+     - Registered credit. Up to 6 words may still arrive in the 6 cycles after it falls, and they are taken. The top's dispatch sends at most 4.
    * - ``mk_return[1:0]``
      - out
      - Markers returned by the remote in this cycle, 0 to 3. None while either side of the channel is in reset.
@@ -492,7 +492,7 @@ The partition's ports keep the top's names without the channel digit
      - The top has work for this channel. Opens the lclk root gates.
    * - ``chan_busy``
      - out
-     - The channel holds a word, a marker is outstanding, or a reset or rate switch is in progress.
+     - The channel holds a word, a marker is outstanding, or a reset or rate switch is in progress. A marker is outstanding from the edge at which it is taken to the end of the cycle in which ``mk_return`` counts it or ``mk_flush`` is high, so ``chan_busy`` is high in every cycle in which ``mk_return`` is not zero. It is high from the second edge after a marker is taken.
    * - ``reg_sel``, ``reg_write``, ``reg_addr[2:0]``, ``reg_wdata[31:0]``
      - in
      - Register access, one cycle, for the channel registers at word offsets 0 to 4.

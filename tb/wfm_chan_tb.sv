@@ -214,6 +214,7 @@ module wfm_chan_tb;
 
   word_t plan[$];
   int late_limit = 0;
+  int late_words = 6;
   int late_cycles = 0;
   bit hold_for_fall = 0;
   int gap_percent = 0;
@@ -333,7 +334,7 @@ module wfm_chan_tb;
     real deadline;
     deadline = $realtime + duration_ns;
     while ($realtime < deadline) begin
-      late_limit = $urandom_range(8, 0);
+      late_limit = $urandom_range(6, 0);
       gap_percent = $urandom_range(3, 0) * 15;
       queue_burst($urandom_range(24, 1), 20);
       while (plan.size() != 0)
@@ -437,9 +438,9 @@ module wfm_chan_tb;
     wait_idle(2000.0);
   endtask
 
-  // Link resets alone in mid-traffic, at period_ns and with fclk slowed. The last eight words go
-  // in the eight cycles after in_ready falls, the last two with markers, so that the drain must
-  // take them all.
+  // Link resets alone in mid-traffic, at period_ns and with fclk slowed. The last late_words words
+  // go in the cycles after in_ready falls, the last two with markers, so that the drain must take
+  // them all.
   task automatic run_reset_lclk();
     real deadline;
     $display("[%0.3f ns] link resets in mid-traffic", $realtime);
@@ -457,10 +458,10 @@ module wfm_chan_tb;
       plan.delete();
       while (!in_ready)
         @(negedge fclk);
-      late_limit = 8;
+      late_limit = late_words;
       gap_percent = 0;
-      for (int i = 0; i < 8; i++)
-        plan.push_back('{beat: 1'b1, marker: i >= 6});
+      for (int i = 0; i < late_words; i++)
+        plan.push_back('{beat: 1'b1, marker: i >= late_words - 2});
       #($urandom_range(999, 0) / 1000.0);
       link_reset(14 + $urandom_range(8, 0));
       hold_for_fall = 0;
@@ -518,11 +519,12 @@ module wfm_chan_tb;
     void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "busy";
+    void'($value$plusargs("late_words=%d", late_words));
     void'($value$plusargs("period_ns=%f", fclk_period_ns));
     void'($value$plusargs("trace_from_ns=%f", trace_from_ns));
     void'($value$plusargs("trace_to_ns=%f", trace_to_ns));
-    $display("test %s, seed %0d, fclk period %0.4f ns, lclk phase %0.3f ns", test_name, seed, fclk_period_ns,
-             lclk_offset_ns[0]);
+    $display("test %s, seed %0d, fclk period %0.4f ns, lclk phase %0.3f ns, %0d words after in_ready falls", test_name,
+             seed, fclk_period_ns, lclk_offset_ns[0], late_words);
     init_models();
 
     run_limit_ns = 40000.0;
