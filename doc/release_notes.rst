@@ -99,3 +99,27 @@ Known limits of the models and the bench
   each output's hold by the view is optimistic. Time hold at your registers
   behind the block with the netlist and SPEF (*Bosten-WFM integration notes*,
   section Hand-off views).
+
+After 1.0
+---------
+
+These notes describe ``8bc2ce7``. Later commits change no RTL, constraint or
+flow file. They add bench checks and state the rules that those checks read
+in *Bosten-WFM interface*:
+
+* A marker follows at most one write accepted after its epoch closed, beyond
+  those ahead of the channel's previous marker (section Release and ack). The
+  top bench checks it, and it kills mutant 92.
+* ``chan_busy`` is high in every cycle in which ``mk_return`` counts a marker,
+  and ``fclk`` may run at any period up to 10 ns (sections Clocks and resets,
+  and Channel partition). A bench of the partition alone checks both, and it
+  kills mutant 17.
+* The partition takes up to 6 words after ``in_ready`` falls, not 8. The
+  partition bench found that a link reset drains only the markers taken in
+  the first 6 of those cycles. The top sends at most 4, so the block's ports
+  are not affected, but the partition as a block does not meet the earlier
+  text.
+
+The sign-off command passed again on release-1's layouts with these benches
+(run signoff-head-1). The bench record's section Survivors after release 1.0
+gives the runs.

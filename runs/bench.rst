@@ -517,7 +517,9 @@ reports the last return, one cycle before the RTL's. With ``fclk`` slowed well
 below the link clock, as ``fences`` does for a while, the link side's busy
 level has crossed back low before the returns have, and the mutant drops
 ``chan_busy`` with up to four markers still outstanding. The mutant
-therefore breaks the port description, but only outside the specified clock.
+therefore breaks the port description, but only with ``fclk`` below its
+stated frequency, which the interface did not then mention. It now allows
+any period up to 10 ns, and the partition bench below kills the mutant.
 
 No run of the bench can see this. The partition is tested where it stands,
 its ``chan_busy`` is not a port of the top, and the sign-off's design check
@@ -533,6 +535,121 @@ converge in 13 minutes (above). Mutant 17 stays a survivor.
 
 Weak points: covering every epoch index with double and triple returns
 depends on the seed (seed 1, which signoff uses, covers all of them). The
-fences run slows ``fclk`` to as much as 9.7 ns for a while, outside the
-specified clock, to reach those return patterns; its figures come from the
-window at the specified clock.
+fences run slows ``fclk`` to as much as 9.7 ns for a while, below the
+stated 1.06 GHz (the interface allows any period up to 10 ns), to reach those
+return patterns; its figures come from the window at the stated clock.
+
+Survivors after release 1.0
+---------------------------
+
+Two checks were added to the benches after the release commit ``8bc2ce7``.
+The RTL is unchanged. Each was first built and run against the original RTL
+and against a scratch copy with the survivor's change, outside the sign-off,
+and then the sign-off's function checks were run on both levels.
+
+Marker order at the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface (*Bosten-WFM interface*, section Release and ack) now says when
+a marker is sent: beside the last write that it covers, or beside the first
+write of its channel sent after those and after the channel's earlier
+markers, or alone while the channel has nothing else to send. Between a
+channel's previous marker and this one, at most one write accepted after the
+epoch closed is therefore sent ahead of it. The plan's marker lane does
+exactly this, and the earlier text, which said only that the marker is queued
+behind every write accepted so far, left it free.
+
+The top bench records, for each marker, how many writes of its channel the
+remote die had received before it. When the next epoch retires, the bench
+knows the first cycle in which one of that epoch's releases joined the open
+epoch (the cycle it was accepted, or for a held release the retire that let it
+join). The marker's epoch closed no later than two cycles after that. The run
+fails when more than one write between the channel's previous marker and this
+one was accepted later. The check is off after a link or cold reset, because
+markers are then flushed and the ordinals of markers and ack words part.
+
+On the original RTL, all eleven runs passed at seeds 1 to 10, and the largest
+count was 1 (29 of 110 runs reached it). With mutant 92 (a pending marker of
+channel 3 takes the count of the epoch that closes next) built into a scratch
+copy, ``workload``, ``workload_half``, ``reset_lclk`` and ``reset_cold``
+failed at seed 1, with up to 28 such writes::
+
+  [1029.721 ns] ERROR: channel 3: marker of epoch 35 follows 8 writes accepted after cycle 932, when the next epoch had a release
+
+``signoff run signoff/bosten_wfm.toml --only lock,design,bench,coverage,mutants
+-j 4`` (run m92-top) then caught 30 of 30 mutants over all modules and 20 of
+20 in control logic, mutant 92 in ``reset_cold``. Coverage and the bench's 23
+items passed.
+
+chan_busy at the partition's ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/wfm_chan_tb.sv`` holds the partition itself as ``dut``, with the same
+PHY and remote-die model as the top bench (``wfm_tb_link``) and a dispatch
+model that sends beats and markers on the partition's credit. It is an extra
+bench of ``signoff/wfm_channel.toml``, so it counts for coverage and mutants
+but not at a release, where the top bench alone binds. Its runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+   * - ``+test=busy``
+     - Bursts of beats and markers at the stated ``fclk``, then 15 steps with
+       ``fclk`` slowed to 6.5, 8.5, 2.3, 7.3 and 9.7 ns and the remote die
+       answering in batches, so that ``mk_return`` reports two or three
+       markers in a cycle. Up to 6 words follow each fall of ``in_ready``.
+   * - ``+test=reset_lclk``
+     - Link resets alone in mid-traffic, at the stated ``fclk`` and at 6.5 ns.
+       The last words before each reset go in the 6 cycles after ``in_ready``
+       falls, the last two with markers (``+late_words=N`` sets the count).
+
+The bench checks the interface's ``chan_busy`` rule, now stated in full: a
+marker is outstanding from the edge at which it is taken to the end of the
+cycle in which ``mk_return`` counts it or ``mk_flush`` is high, and
+``chan_busy`` is high from the second edge after a marker is taken. It also
+checks that ``mk_return`` never reports more markers than are outstanding or
+than the PHY has shown acks for, that markers return in the order taken,
+every write on the link, and the channel registers at the end. The
+interface's clock table now says that ``fclk`` may run at any period up to
+10 ns, as both benches run it.
+
+On the original RTL, ``busy`` and ``reset_lclk`` passed at seeds 1 to 10.
+With mutant 17 (``chan_busy`` ignores outstanding markers), ``busy`` failed
+at every seed, each time in the first slow step::
+
+  [2810.604 ns] ERROR: chan_busy low with markers outstanding: 1, of which mk_return reports 1 in this cycle, the oldest taken 13 cycles ago
+
+At the stated clocks the mutant's ``chan_busy`` falls in the cycle after
+``mk_return`` has counted the last marker, which the rule allows, so the slow
+steps are what catch it.
+
+A fault in the partition's link reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first form of ``reset_lclk`` sent 8 words after the fall of ``in_ready``,
+as the interface then allowed, and it failed on the original RTL at every seed
+from 1 to 10 (``+late_words=8`` repeats it)::
+
+  ERROR: chan_busy still high 2000 ns on, with every write delivered and every marker returned
+
+Counting edges from the one at which ``in_ready`` falls, markers taken up to
+the sixth edge are drained and returned. A marker taken at the seventh is
+counted in ``CHMARKERS`` but never in ``CHRETURNS``. One taken at the eighth,
+in the cycle before ``mk_flush``, counts as returned at the ports, but the
+partition adds it to its outstanding count after the flush, so ``chan_busy``
+and the channel's wake stay high until the next reset. By reading
+``wfm_chan_reset.sv`` and ``wfm_marker_count.sv``: the drain's 8 cycles
+count from the edge before ``in_ready`` falls, and the flush clears the
+outstanding count without a marker taken at the same edge. The RTL's own comment says the drain covers 8
+words.
+
+The top never sends that late. By reading ``wfm_dispatch.sv``, the
+repeater's registered copy of ``in_ready`` stops grants one edge after the
+fall, and a granted word reaches the partition three edges after its grant,
+so the last word arrives at the fourth edge. The RTL is frozen, so the
+interface's ``in_ready`` row now gives the credit that the partition meets, 6
+words in the 6 cycles after the fall, and says that the top's dispatch sends
+at most 4. The 8-word form stays in the bench as ``+late_words=8``, outside
+the sign-off's list, and its failure is an open point of the partition.

@@ -81,3 +81,27 @@ its seventh pass (11,707, 1,904, 1,324, 34, 5, 5, 0).
 
 The worst signal slew lies 0.3 ps under its limit. It passes, but a small
 change in the routing can break it, and no margin was set aside for it.
+
+Sign-off after the bench changes (run signoff-head-1)
+-----------------------------------------------------
+
+After 1.0 the benches gained the marker-order check and the partition bench
+(record *Testbench on the RTL*, section Survivors after release 1.0), and the
+interface gained the rules that they check. The RTL, constraints and flow are
+those of ``8bc2ce7``. The sign-off command was run on release-1's layouts from
+a checkout of ``39eaf13`` whose build folder links to release-1's flow results,
+first on the partition and then on the top, each with ``-j 8 --record``::
+
+  SIGNOFF PASS wfm_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS bosten_wfm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures written to ``runs/signoff.csv`` are the same as release-1's. The
+partition's mutants check caught 27 of 30 mutants over all modules (26 by the
+main bench alone, which binds at a release) and 20 of 20 in control logic,
+and the top's 30 of 30 and 20 of 20. The partition's gatesim check ran the
+main bench's 11 runs on both netlists (22 items) and not the partition bench.
+Of the project's own checks, only the idle-power check builds the top bench.
+It was rerun in the same checkout (``make check-idle-power``, 3 min 20 s) and
+gave release-1's figures, 2.04% at full rate and 2.18% at half rate
+(``IDLE POWER PASS``). The other checks read neither bench and were not
+rerun. The release itself stays at ``8bc2ce7``.

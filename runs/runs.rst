@@ -840,6 +840,16 @@ route. DRC is that of the detailed router, and is empty before routing.
      - 0
      - 4,534 um2
      - ``release.rst``
+   * - signoff-head-1
+     - both
+     - ``signoff run`` on release-1's layouts from a checkout of ``39eaf13`` (benches with the marker-order check and the partition bench, 8 jobs): SIGNOFF PASS on ``wfm_channel`` (28 checks) and ``bosten_wfm`` (29 checks), figures as release-1; idle-power check rerun, 2.04% and 2.18%
+     - +11.5 (top)
+     - 0
+     - +3.7 (top)
+     - 0
+     - 0
+     - 4,534 um2 (top)
+     - ``release.rst``
    * - handoff-3
      - both
      - ``make handoff`` and ``make check-handoff`` on release-1 (clean clone of ``8bc2ce7``, 2 threads): views built; read-back fails 3 of 20 sessions on the partition (one port each) and 4 of 20 on the top (``wr_byte_en`` setup by the view up to 26.0 ps optimistic at SS)
@@ -947,6 +957,24 @@ Function checks (``signoff run --only lock,design,bench,coverage,mutants``):
      - ``signoff run --only lock,design,bench,mutants`` (2 jobs) with the crossing FIFO harness added, bench passes
      - not run
      - 26 of 30 / 20 of 20, pass (survivors 7, 9, 10, 17)
+     - ``bench.rst``
+   * - m92-top
+     - ``bosten_wfm``
+     - 23 of 23 items, with the marker-order check
+     - pass
+     - 30 of 30 / 20 of 20, pass (mutant 92 caught in ``reset_cold``)
+     - ``bench.rst``
+   * - m92-chan
+     - ``wfm_channel``
+     - 17 of 17 items, with the marker-order check
+     - pass
+     - 26 of 30 / 20 of 20, pass (survivors 7, 9, 10, 17)
+     - ``bench.rst``
+   * - chan-bench-1
+     - ``wfm_channel``
+     - 17 of 17 items; partition bench runs ``busy`` (seeds 1, 2) and ``reset_lclk`` as an extra bench
+     - 99.7% lines, 99.4% branches, pass
+     - 27 of 30 / 20 of 20, pass (26 of 30 by the main bench alone; survivors 7, 9, 10)
      - ``bench.rst``
    * - ci-da0f211
      - both

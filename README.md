@@ -16,7 +16,10 @@ on `wfm_channel` (27 checks) and on `bosten_wfm` (28 checks), in `full`,
 `half` and `shift`, and every project check of `make checks` passed.
 `signoff run --release` passed on both levels' results (29 checks on the
 partition, 30 on the top). The
-commits after `8bc2ce7` change documents and records only. The records of the
+commits after `8bc2ce7` change the benches, the interface's rules that they
+check, documents and records, and no RTL, constraint or flow file. With the
+new benches, the sign-off command passed again on release-1's layouts at
+`39eaf13` (run signoff-head-1, 28 and 29 checks). The records of the
 last round are *Top routing, seventh round* and *Release run of 8bc2ce7* in
 `runs/`, and the release notes are *Bosten-WFM 1.0 release notes*
 (`doc/release_notes.rst`).
@@ -51,7 +54,7 @@ on the fakeregfiles' typical-only models and are estimates.
 | Gray pointer bit-to-bit skew | 400 ps | at most 126.2 ps at SS | release-1 |
 | Static IR drop | 3% (1.0% partition, 2.0% top) | top 1.13% VDD, 1.35% VSS; partition 0.73% VDD, 0.67% VSS; sums 1.85% and 2.02%; estimates | release-1 |
 | Coverage, lines and branches | 90% | top 99.9% / 99.4%, partition 99.7% / 99.4% | `runs/bench.rst` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 19, partition 26 / 20 | `runs/bench.rst` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 20, partition 27 / 20 (26 / 20 by the top bench alone) | signoff-head-1, `runs/bench.rst` |
 | Cells | about 21,000 a partition, 17,000 top | 8,015 and 22,970 at synthesis (EPOCHS = 8) | release-1 |
 
 Rate switch figures for each channel and direction, and what the bench leaves
@@ -84,6 +87,10 @@ Closed:
   `da0f211` and again at `4cad334` (7 steps, 0 failed each), whose flow
   scripts are those of `8bc2ce7`.
 - Mutant survivor 10 is proved harmless outside resets (`make proofs`).
+- Mutant survivors 17 and 92 are killed: 92 by the top bench's marker-order
+  check, 17 by the partition bench (`tb/wfm_chan_tb.sv`, an extra bench of the
+  partition's sign-off), which slows `fclk` as the interface now allows
+  (`runs/bench.rst`, Survivors after release 1.0).
 
 Open:
 - The read-back of release-1's hand-off views (handoff-3, `runs/handoff.rst`)
@@ -94,9 +101,16 @@ Open:
   netlist and SPEF.
 - The worst signal slew of the top lies 0.3 ps under its 320 ps limit
   (`u_dispatch/_4133_/Y`, release-1).
-- Mutant survivors 7, 9, 17 and 92 are argued, not killed or proved, and 10
-  is proved only outside resets (`runs/bench.rst`). The rate mux's formal run
-  holds only without resets after power-up.
+- Mutant survivors 7 and 9 are argued, not killed or proved equivalent, and
+  10 is proved only outside resets (`runs/bench.rst`). The rate mux's formal
+  run holds only without resets after power-up.
+- The partition bench found that a link reset drains only the markers taken
+  within 6 cycles after `in_ready` falls, where the partition's own comment
+  and the interface said 8. A marker taken in the seventh or eighth cycle is
+  never returned, and `chan_busy` can stay high until the next reset. The
+  top's dispatch sends at most 4 words after the fall, so the block's ports
+  are not affected. The RTL is frozen, so the interface now gives 6, and the
+  8-word run (`+test=reset_lclk +late_words=8`) fails as a listed miss.
 - Figures that rest on the fakeregfiles' typical-only models are estimates.
 
 ## Layout of the repository
@@ -104,7 +118,7 @@ Open:
 | folder | what it holds |
 |---|---|
 | `rtl/` | SystemVerilog: `wfm_pkg.sv`, `top/` (bosten_wfm and its units), `channel/` (wfm_channel and its units), `lib/` (wrappers around clock gates, clock muxes, synchronizers and SRAMs), `models/` (the project's models of the fakeregfile macros) |
-| `tb/` | the reference model and the self-checking testbench |
+| `tb/` | the reference model, the self-checking top-level testbench and the partition bench (`wfm_chan_tb.sv`) |
 | `tests/cases/` | the project's own test benches for the scan shift and power-up checks |
 | `model/` | Murphi models of the fence protocol (`make model`) |
 | `flow/` | ORFS configuration and Tcl hooks for both levels, and `flow/sdc/` (constraints by mode) |
