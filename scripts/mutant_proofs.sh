@@ -47,6 +47,15 @@ run_task tests/cases/xfifo_slot.sby original PASS 600
 run_task tests/cases/xfifo_slot.sby mutant10 PASS 600
 run_task tests/cases/xfifo_slot.sby late10 FAIL 840
 
+# lclk_lo copy of the link reset, mutant 9
+run_task tests/cases/reset_lo.sby cold PASS 300
+run_task tests/cases/reset_lo.sby alone PASS 600
+run_task tests/cases/reset_lo.sby reach PASS 300
+run_task tests/cases/reset_lo.sby inside FAIL 300
+run_task tests/cases/reset_lo.sby switch FAIL 300
+run_task tests/cases/reset_lo.sby close FAIL 300
+run_task tests/cases/reset_lo.sby overlap FAIL 300
+
 if [ $status -eq 0 ]; then
   echo "PROOFS PASS"
 else
