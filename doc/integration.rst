@@ -225,7 +225,7 @@ Clocks
    * - ``fclk``
      - 1.06 GHz
      - SoC clock generator
-     - Must run while any reset of the block is released.
+     - Must run while any reset of the block is released. May run slower, with any period up to 10 ns. The latencies and the rate switch's resume time are given at 1.06 GHz.
    * - ``lclk_hi<c>``
      - 1.0 GHz
      - PHY PLL of channel c
@@ -500,4 +500,5 @@ Open items
 ----------
 
 No item is pending at either level. The points that stay open, with their
-figures, are listed in *Bosten-WFM 1.0 release notes*, section What is open.
+figures, are listed in *Bosten-WFM 1.0 release notes*, section What is open,
+and those found later in its section After 1.0.

@@ -521,7 +521,9 @@ rate (0.5 flit/ns).
 The crossing FIFO holds 64 words. The credit loop (dispatch pipeline, the
 8 words that can follow a falling ``in_ready``, the pointer crossing and back)
 is about 15 words at half rate, so the FIFO can take a burst to one channel
-while the pool holds the rest.
+while the pool holds the rest. The FIFO keeps room for those 8 words, but the
+link reset's drain takes only 6, so the interface allows 6. The top's
+repeater sends at most 4.
 
 Clocks
 ------

@@ -120,6 +120,12 @@ in *Bosten-WFM interface*:
   are not affected, but the partition as a block does not meet the earlier
   text.
 
+* A formal miter of the rate mux against mutant 9 (``make proofs``, task set
+  ``reset_lo``) shows that it equals the RTL outside the reset windows, and
+  that inside a cold reset it can open the ``lclk_lo`` select. Mutants 7 and
+  9 stay survivors, since each moves a rate switch by one ``lclk_lo`` cycle,
+  which the interface leaves free.
+
 The sign-off command passed again on release-1's layouts with these benches
 (run signoff-head-1). The bench record's section Survivors after release 1.0
 gives the runs.

@@ -351,8 +351,9 @@ Formal runs
 ~~~~~~~~~~~
 
 ``make proofs`` runs ``scripts/mutant_proofs.sh``, which calls SymbiYosys
-(multiclock) on ``tests/cases/lclk_select.sby`` and
-``tests/cases/xfifo_slot.sby``, one task after another, and compares each
+(multiclock) on ``tests/cases/lclk_select.sby``,
+``tests/cases/xfifo_slot.sby`` and ``tests/cases/reset_lo.sby``, one task
+after another, and compares each
 verdict with the expected one. Each task has a time limit, and a task that
 reaches it counts as failed.
 
@@ -479,6 +480,103 @@ reach the port, and the framer is reset before then. A probe run aimed at it
 sent 64 writes to channel 0, then a 65th, which lands in slot 0 again, and
 asserted ``fclk_rst_n`` at a random time up to 15 ns after it, 2000 times. The
 outputs of the RTL and of the mutant were the same in all of them.
+
+Link reset synchronizer
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``reset_lo`` holds two copies of ``wfm_lclk_mux`` on the same inputs, the RTL
+and mutant 9. The script builds the mutant after flattening by tying the reset
+input of ``u_rst_sync_link_lo.rst_n_out`` inactive, so the RTL is not changed.
+Both copies start in the same arbitrary state, and the clocks are as in
+``lclk_select``. ``wake``, ``link_busy``, ``rate_half`` and ``tx_idle`` are
+free. A cold reset holds both resets low for 8 ``lclk_lo`` edges, at power-up
+and at any later step. A reset of one side alone may have any length. Each
+reset is asserted only after both have been high for 3 ``lclk_lo`` cycles,
+because the RTL itself opens both selects when resets meet in the
+synchronizers (above). ``cold`` is high while both resets are low and low once
+either has been high for 3 ``lclk_lo`` cycles, which covers the channel's cold
+term.
+
+The proof shows that all 36 flip-flops of the copies are equal from the fourth
+``lclk_lo`` edge after a cold reset is asserted, and the outputs from the
+fifth. A reset of fclk alone changes nothing. In a reset of the link side
+alone, the mutant's ``lclk`` can only lack the pulse of the second edge. That
+happens when ``lclk_lo`` is selected and its root gate is closed, because the
+RTL opens the gate one edge sooner. Every flip-flop is equal from that edge on,
+unless a rate switch was requested or under way then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Engine
+     - Expected
+     - Result
+   * - ``cold``, cold resets and fclk resets alone
+     - ``abc pdr``
+     - pass
+     - pass, 6 s
+   * - ``alone``, link resets alone too
+     - ``abc pdr``
+     - pass
+     - pass, 33 s
+   * - ``reach``, each case is reached
+     - ``smtbmc yices``, cover, depth 80
+     - pass
+     - pass, 9 s
+   * - ``inside``, outputs compared inside cold resets too
+     - ``abc bmc3``, depth 80
+     - fail
+     - fail at step 48
+   * - ``overlap``, the mutant's selected clocks pulse together where the RTL's do not
+     - ``abc bmc3``, depth 80
+     - fail
+     - fail at step 53
+   * - ``switch``, no exception for a rate switch
+     - ``abc bmc3``, depth 80
+     - fail
+     - fail at step 56
+   * - ``close``, no spacing between resets
+     - ``abc bmc3``, depth 80
+     - fail
+     - fail at step 37
+
+``make proofs`` ran all 13 tasks and ended ``PROOFS PASS`` in 9 minutes 29 s, and again in the main checkout after the merge in 9 minutes 48 s.
+
+The traces of ``inside`` and ``overlap`` show a cold reset that lands during
+a switch to half rate. The mutant's ``sel_lo_q`` rises at the first edge of
+the reset, because its copy of the link reset has not fallen yet. Two
+``lclk_hi`` edges later both copies raise ``sel_hi_q``, and the mutant's
+selected clocks pulse together at step 53. The RTL's do not in that trace.
+This is the same class of fault as the open point above, at another phase,
+and it stays inside the reset. In ``switch``, a one-step link reset arrives
+with the ``lclk_lo`` gate closed and a switch under way. The mutant lacks the
+edge on which ``phy_tx_half_q`` rises, and it stays one ``lclk_lo`` cycle
+behind. In ``close``, ``fclk_rst_n`` falls one step after a link reset pulse,
+before the mutant has seen that pulse.
+
+By reading the channel (``wfm_channel.sv``, ``wfm_chan_reset.sv``,
+``wfm_framer.sv``, ``wfm_ack_rx.sv``, ``wfm_marker_count.sv``,
+``wfm_xfifo.sv``, ``wfm_chan_regs.sv``), the mutant changes the ports in two
+places. Inside a cold reset, ``phy_tx_half`` can fall one ``lclk_lo`` cycle
+later, and ``lclk`` can glitch while every lclk register is held by the cold
+term. In a link reset on a sleeping half-rate channel, a rate switch written
+in the same few cycles can end one ``lclk_lo`` cycle later. The link side's
+own lag of one edge is gone before the crossing reset arrives, by about
+2.5 ns, which rests on reading alone. The interface leaves both timings free,
+so mutant 9 is not equivalent and no test at the ports fails on it. A variant
+of ``alone`` that lets the copies rejoin once both hold the requested rate for
+8 ``lclk_lo`` edges passed in 17 minutes, over the task limit, and is not
+kept.
+
+A reset of one side alone was not added to ``xfifo_slot``. Its induction rests
+on pointer lags that only grow, and a link reset clears the write pointer
+before the read side, so every invariant would need a second form for each
+state of the reset handshake. By reading, the framer is held in reset from the
+first lclk edge after ``lclk_rst_n`` falls, at least 8 ``fclk`` cycles before
+the crossing reset, and the read side is cleared before that reset ends, so the
+mutant's writes to slot 0 are overwritten by the first new word before
+anything reads them.
 
 Mutant 17 at the partition's ports
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -653,3 +751,37 @@ interface's ``in_ready`` row now gives the credit that the partition meets, 6
 words in the 6 cycles after the fall, and says that the top's dispatch sends
 at most 4. The 8-word form stays in the bench as ``+late_words=8``, outside
 the sign-off's list, and its failure is an open point of the partition.
+
+Where the survivors stand after 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Settled by
+     - Verdict
+     - Open
+   * - 92 (top)
+     - marker-order check of the top bench
+     - caught
+     -
+   * - 17 (partition)
+     - ``+test=busy`` of the partition bench
+     - caught
+     -
+   * - 7 (partition)
+     - formal run ``lclk_select`` (no overlap of the selected clocks); no test
+     - survives
+     - The switch to half rate ends one ``lclk_lo`` cycle sooner, which the interface leaves free, so the mutant is neither killed nor equivalent.
+   * - 9 (partition)
+     - formal run ``reset_lo`` (the mux equals the RTL outside the reset windows); no test
+     - survives
+     - ``phy_tx_half`` inside a cold reset and a switch next to a link reset on a sleeping channel end one ``lclk_lo`` cycle later. Inside a cold reset the mutant's ``lclk_lo`` select can open, and its selected clocks can overlap.
+   * - 10 (partition)
+     - formal run ``xfifo_slot``, outside resets; no test
+     - survives in the sign-off's count
+     - A reset of one side alone rests on reading and a probe run.
+
+The partition's mutants check (chan-bench-1 and signoff-head-1) draws the
+same 30 mutants and reports 7, 9 and 10 as survivors. The top's reports none.

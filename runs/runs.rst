@@ -976,6 +976,12 @@ Function checks (``signoff run --only lock,design,bench,coverage,mutants``):
      - 99.7% lines, 99.4% branches, pass
      - 27 of 30 / 20 of 20, pass (26 of 30 by the main bench alone; survivors 7, 9, 10)
      - ``bench.rst``
+   * - ci-5f66559
+     - both
+     - ``bash .ci/run`` from a clean clone of ``5f66559`` with an empty HOME (4 threads): 7 steps, 0 failed, 12 min 6 s, with the marker-order check and the partition bench
+     - pass (CI's coverage step)
+     - pass (CI's mutant step)
+     - README
    * - ci-da0f211
      - both
      - ``bash .ci/run`` from a clean clone of ``da0f211`` with an empty HOME (4 threads): 7 steps, 0 failed

@@ -84,8 +84,8 @@ Closed:
 - `signoff run --release` on both levels (29 and 30 checks), release 1.0
   (*Bosten-WFM 1.0 release notes*).
 - CI (`bash .ci/run`) passed from a clean clone with an empty HOME at
-  `da0f211` and again at `4cad334` (7 steps, 0 failed each), whose flow
-  scripts are those of `8bc2ce7`.
+  `da0f211`, at `4cad334` and at `5f66559`, with the new benches (7 steps,
+  0 failed each), whose flow scripts are those of `8bc2ce7`.
 - Mutant survivor 10 is proved harmless outside resets (`make proofs`).
 - Mutant survivors 17 and 92 are killed: 92 by the top bench's marker-order
   check, 17 by the partition bench (`tb/wfm_chan_tb.sv`, an extra bench of the
@@ -101,9 +101,14 @@ Open:
   netlist and SPEF.
 - The worst signal slew of the top lies 0.3 ps under its 320 ps limit
   (`u_dispatch/_4133_/Y`, release-1).
-- Mutant survivors 7 and 9 are argued, not killed or proved equivalent, and
-  10 is proved only outside resets (`runs/bench.rst`). The rate mux's formal
-  run holds only without resets after power-up.
+- Mutant survivors 7 and 9 are neither killed nor equivalent. Formal runs
+  show what each keeps: 7 keeps the rate mux glitch-free (`lclk_select`), and
+  9 equals the RTL's mux outside the reset windows (`reset_lo`). Each moves a
+  rate switch by one `lclk_lo` cycle, which the interface leaves free, so no
+  test at the ports fails on either. Inside a cold reset, 9 can also open the
+  `lclk_lo` select and overlap the selected clocks. Survivor 10 is proved
+  only outside resets (`runs/bench.rst`). The rate mux's formal run holds
+  only without resets after power-up.
 - The partition bench found that a link reset drains only the markers taken
   within 6 cycles after `in_ready` falls, where the partition's own comment
   and the interface said 8. A marker taken in the seventh or eighth cycle is
@@ -153,7 +158,7 @@ The project needs these tools, all installed on the build machine:
 | `make model` | the Murphi models (outside CI) |
 | `make handoff` | both levels' hand-off views under `build/handoff` (after `make signoff`) |
 | `make check-handoff` | the views read back against the routed netlists |
-| `make proofs` | SymbiYosys runs behind mutant survivors 7 (the rate mux's select interlock) and 10 (the crossing FIFO's write slot), outside CI |
+| `make proofs` | SymbiYosys runs behind mutant survivors 7 (the rate mux's select interlock), 9 (the mux's lclk_lo link reset, a miter) and 10 (the crossing FIFO's write slot), outside CI |
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
 `BUILD=/some/folder` builds elsewhere. Stages are keyed on the content of
