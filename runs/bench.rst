@@ -746,7 +746,12 @@ words.
 The top never sends that late. By reading ``wfm_dispatch.sv``, the
 repeater's registered copy of ``in_ready`` stops grants one edge after the
 fall, and a granted word reaches the partition three edges after its grant,
-so the last word arrives at the fourth edge. The RTL is frozen, so the
+so the last word arrives at the fourth edge. A probe that is not part of the
+bench was bound to every partition of the top bench and counted the words
+taken while ``in_ready`` was low, in the eleven runs at seed 1. It saw at
+most 2 words after a fall, the latest at the fourth edge (``workload_half``
+and ``reset_lclk``), so the bench never comes near the limit. The RTL is
+frozen, so the
 interface's ``in_ready`` row now gives the credit that the partition meets, 6
 words in the 6 cycles after the fall, and says that the top's dispatch sends
 at most 4. The 8-word form stays in the bench as ``+late_words=8``, outside

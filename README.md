@@ -90,7 +90,7 @@ Closed:
 - Mutant survivors 17 and 92 are killed: 92 by the top bench's marker-order
   check, 17 by the partition bench (`tb/wfm_chan_tb.sv`, an extra bench of the
   partition's sign-off), which slows `fclk` as the interface now allows
-  (`runs/bench.rst`, Survivors after release 1.0).
+  (*Testbench on the RTL*, section Survivors after release 1.0).
 
 Open:
 - The read-back of release-1's hand-off views (handoff-3, `runs/handoff.rst`)
@@ -107,7 +107,7 @@ Open:
   rate switch by one `lclk_lo` cycle, which the interface leaves free, so no
   test at the ports fails on either. Inside a cold reset, 9 can also open the
   `lclk_lo` select and overlap the selected clocks. Survivor 10 is proved
-  only outside resets (`runs/bench.rst`). The rate mux's formal run holds
+  only outside resets (*Testbench on the RTL*). The rate mux's formal run holds
   only without resets after power-up.
 - The partition bench found that a link reset drains only the markers taken
   within 6 cycles after `in_ready` falls, where the partition's own comment
