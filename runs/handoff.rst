@@ -242,3 +242,15 @@ and the view gives its pin a lumped capacitance, so the netlist's slower edge
 through the wire's resistance is missing from the view. The cause was read
 from the figures, not traced path by path. Time these inputs with the netlist
 and SPEF, as *Bosten-WFM integration notes* says for the outputs' hold.
+
+The top's views give ``wr_byte_en[29]`` scalar setup and hold arcs, as every
+input has, written with an ideal edge at the port (``setup_rising``
+-147.3 ps rise, ``hold_rising`` 186.0 ps rise in ``bosten_wfm_full_slow.lib``).
+The check drives the port with ``BUFx2_ASAP7_75t_R`` in both sessions, so
+the view's arc sees only the lumped pin capacitance of 11.5 fF, while the
+netlist's first cell, a hold buffer beside the port, sees the slew that the
+buffer gives through the wire. Writing each view with a
+``set_input_transition`` on the data inputs at the slew that the budgets'
+driving cell gives into that port's load, which adds no driver delay to the
+arcs as ``set_driving_cell`` would, is the change that follows from this. It
+was not tried, and the views stay as release-1 built them.
