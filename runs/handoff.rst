@@ -252,5 +252,38 @@ netlist's first cell, a hold buffer beside the port, sees the slew that the
 buffer gives through the wire. Writing each view with a
 ``set_input_transition`` on the data inputs at the slew that the budgets'
 driving cell gives into that port's load, which adds no driver delay to the
-arcs as ``set_driving_cell`` would, is the change that follows from this. It
-was not tried, and the views stay as release-1 built them.
+arcs as ``set_driving_cell`` would, is the change that follows from this.
+
+It was tried on the partition alone (run handoff-4, not kept). A session a
+mode and corner read each data input's slew with the driving cells in place
+(``get_property`` on the port, 423 ports), and the view's session set it with
+``set_input_transition``. The partition's views were rebuilt from release-1's
+layout in 4 min 20 s and read back against release-1's top views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slews set in the views
+     - Worst input hold by the view, full, SS
+     - Worst setup by the view, shift, SS
+     - Sessions failed
+   * - none (handoff-3)
+     - +13.22 ps, 1 port outside
+     - within the bounds
+     - 3 of 20
+   * - max and min
+     - +25.38 ps, 369 ports outside
+     - -34.47 ps, 64 ports outside
+     - 9 of 20
+   * - max only
+     - +13.22 ps, 1 port outside
+     - -34.47 ps, 64 ports outside
+     - 3 of 20
+
+With the slews on both bounds, every input's hold arc came out optimistic,
+because the lumped pin load already makes the check's driving cell slower
+than it is on the routed net, and the slower input edge adds to that. With
+the slew on setup only, hold was as before, and setup moved from optimistic
+to pessimistic, past the 25 ps bound in ``shift`` at SS. The scalar arcs cannot
+carry both the driver's load and the port's edge, so neither form was kept,
+and the top's views were not rebuilt this way.

@@ -850,6 +850,16 @@ route. DRC is that of the detailed router, and is empty before routing.
      - 0
      - 4,534 um2 (top)
      - ``release.rst``
+   * - handoff-4
+     - ``wfm_channel``
+     - trial, not kept: partition views of release-1 written with each data input's slew under its budget's driving cell; read-back fails 9 of 20 sessions with the slews on both bounds and 3 of 20 with setup only (``shift`` setup 34.5 ps pessimistic at SS)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``handoff.rst``
    * - handoff-3
      - both
      - ``make handoff`` and ``make check-handoff`` on release-1 (clean clone of ``8bc2ce7``, 2 threads): views built; read-back fails 3 of 20 sessions on the partition (one port each) and 4 of 20 on the top (``wr_byte_en`` setup by the view up to 26.0 ps optimistic at SS)
