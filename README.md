@@ -98,7 +98,8 @@ Open:
   tolerance at SS (`in_data[139]` 13.2 ps optimistic for input hold), and 4
   of 20 on the top, where up to 15 `wr_byte_en` inputs come out up to
   26.0 ps optimistic for setup by the view at SS. Time those inputs with the
-  netlist and SPEF.
+  netlist and SPEF. A trial that wrote the partition's views at each input's
+  slew under its budget's driving cell did not help (handoff-4, not kept).
 - The worst signal slew of the top lies 0.3 ps under its 320 ps limit
   (`u_dispatch/_4133_/Y`, release-1).
 - Mutant survivors 7 and 9 are neither killed nor equivalent. Formal runs
