@@ -986,6 +986,12 @@ Function checks (``signoff run --only lock,design,bench,coverage,mutants``):
      - 99.7% lines, 99.4% branches, pass
      - 27 of 30 / 20 of 20, pass (26 of 30 by the main bench alone; survivors 7, 9, 10)
      - ``bench.rst``
+   * - ci-b8da545
+     - both
+     - ``bash .ci/run`` from a clean clone of ``b8da545`` with an empty HOME (4 threads): 7 steps, 0 failed, 9 min 13 s
+     - pass (CI's coverage step)
+     - pass (CI's mutant step)
+     - README
    * - ci-5f66559
      - both
      - ``bash .ci/run`` from a clean clone of ``5f66559`` with an empty HOME (4 threads): 7 steps, 0 failed, 12 min 6 s, with the marker-order check and the partition bench
