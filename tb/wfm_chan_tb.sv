@@ -405,9 +405,6 @@ module wfm_chan_tb;
 
   // Runs
 
-  real slow_periods_ns[5] = '{6.5, 8.5, 2.3, 7.3, 9.7};
-  real batch_periods_ns[3] = '{40.0, 23.0, 57.0};
-
   // Returns at period_ns, across a rate switch, then with fclk slower than lclk_hi. A slow fclk
   // sees several lclk edges per cycle, so two or three returns share one cycle, and chan_busy
   // must still cover the cycle in which the last marker comes back.

@@ -328,6 +328,7 @@ package wfm_ref_pkg;
   typedef struct {
     int unit;
     longint cycle;
+    longint joined;
     real accepted_ns;
   } release_record_t;
 
@@ -390,9 +391,26 @@ package wfm_ref_pkg;
       release_record_t record;
       record.unit = unit;
       record.cycle = cycle;
+      record.joined = cycle;
       record.accepted_ns = now;
       releases[unit].push_back(record);
       releases_accepted++;
+    endfunction
+
+    // a held release joined the open epoch later than it was accepted
+    function void release_joined(int unit, longint cycle);
+      if (releases[unit].size() != 0)
+        releases[unit][releases[unit].size() - 1].joined = cycle;
+    endfunction
+
+    // earliest join among the releases that the next ack word of these units retires
+    function longint first_join(logic [UNITS-1:0] units);
+      longint first;
+      first = 64'h7FFF_FFFF_FFFF_FFFF;
+      for (int u = 0; u < UNITS; u++)
+        if (units[u] && releases[u].size() != 0 && releases[u][0].joined < first)
+          first = releases[u][0].joined;
+      return first;
     endfunction
 
     // a reset of one side of channel c began; writes accepted before the deadline may be lost

@@ -204,7 +204,6 @@ module wfm_tb;
   real trace_to_ns = -1.0;
   longint reset_release_cycle = 0;
   bit gate_enabled = 1;
-  longint release_join[UNITS][$];
   int order_base[CHANNELS];
   int order_late_max = 0;
   int order_checks = 0;
@@ -261,16 +260,7 @@ module wfm_tb;
 
     // acks first, since a release accepted at this edge cannot be in this word
     if (ack_valid && reset_edges < 2 && outputs_judged) begin
-      longint first_join;
-      first_join = 64'h7FFF_FFFF_FFFF_FFFF;
-      for (int u = 0; u < UNITS; u++)
-        if (ack_units[u] && release_join[u].size() != 0) begin
-          longint joined;
-          joined = release_join[u].pop_front();
-          if (joined < first_join)
-            first_join = joined;
-        end
-      check_marker_order(int'(count_acks) - 1, first_join);
+      check_marker_order(int'(count_acks) - 1, fence.first_join(ack_units));
       fence.ack(ack_units, now, errors);
       fail_all("", errors);
       count_acks++;
@@ -283,18 +273,14 @@ module wfm_tb;
         if (join_pending[u]) begin
           join_cycle_of[u] = cycle;
           join_pending[u] = 0;
-          if (release_join[u].size() != 0)
-            release_join[u][release_join[u].size() - 1] = cycle;
+          fence.release_joined(u, cycle);
         end
       last_activity_cycle = cycle;
       if (ack_log_on)
         ack_times.push_back(now);
     end
-    if (reset_edges == 1) begin
+    if (reset_edges == 1)
       fence.fabric_reset(now);
-      for (int u = 0; u < UNITS; u++)
-        release_join[u].delete();
-    end
 
     // writes
     if (wr_valid && wr_ready) begin
@@ -325,7 +311,6 @@ module wfm_tb;
       last_release_unit = int'(rel_data[5:0]);
       if (fclk_rst_n) begin
         fence.add_release(int'(rel_data[5:0]), cycle, now);
-        release_join[rel_data[5:0]].push_back(cycle);
         count_releases++;
       end
     end
@@ -1083,9 +1068,6 @@ module wfm_tb;
     drain(3000.0);
     check_quiet_registers();
   endtask
-
-  real slow_periods_ns[5] = '{6.5, 8.5, 2.3, 7.3, 9.7};
-  real batch_periods_ns[3] = '{40.0, 23.0, 57.0};
 
   task automatic run_fences();
     real interval_full;

@@ -15,6 +15,10 @@ package wfm_tb_pkg;
   real remote_batch_ns = 0.0;
   real stray_period_ns = 0.0;
 
+  // slow fclk steps and remote batch spacings, so that returns group at every epoch index
+  real slow_periods_ns[5] = '{6.5, 8.5, 2.3, 7.3, 9.7};
+  real batch_periods_ns[3] = '{40.0, 23.0, 57.0};
+
   // fabric state the link checks read
   longint epochs_retired = 0;
   bit link_reset_seen = 0;
