@@ -986,6 +986,24 @@ Function checks (``signoff run --only lock,design,bench,coverage,mutants``):
      - 99.7% lines, 99.4% branches, pass
      - 27 of 30 / 20 of 20, pass (26 of 30 by the main bench alone; survivors 7, 9, 10)
      - ``bench.rst``
+   * - proofs-9
+     - ``wfm_channel``
+     - ``make proofs`` in the main checkout after the ``reset_lo`` tasks were added (13 tasks): ``PROOFS PASS`` in 9 min 48 s
+     - not run
+     - mutant 9 settled by a formal run, not killed
+     - ``bench.rst``
+   * - mend-top
+     - ``bosten_wfm``
+     - 23 of 23 items, after the join cycles moved into the fence model (``a0dff40``)
+     - pass
+     - 30 of 30 / 20 of 20, pass
+     - this table
+   * - mend-chan
+     - ``wfm_channel``
+     - 17 of 17 items, at ``a0dff40``
+     - pass
+     - 27 of 30 / 20 of 20, pass (survivors 7, 9, 10)
+     - this table
    * - ci-b8da545
      - both
      - ``bash .ci/run`` from a clean clone of ``b8da545`` with an empty HOME (4 threads): 7 steps, 0 failed, 9 min 13 s
