@@ -1004,6 +1004,12 @@ Function checks (``signoff run --only lock,design,bench,coverage,mutants``):
      - pass
      - 27 of 30 / 20 of 20, pass (survivors 7, 9, 10)
      - this table
+   * - ci-ea2ec3c
+     - both
+     - ``bash .ci/run`` from a clean clone of ``ea2ec3c`` with an empty HOME (4 threads): 7 steps, 0 failed, 8 min 46 s
+     - pass (CI's coverage step)
+     - pass (CI's mutant step)
+     - README
    * - ci-b8da545
      - both
      - ``bash .ci/run`` from a clean clone of ``b8da545`` with an empty HOME (4 threads): 7 steps, 0 failed, 9 min 13 s

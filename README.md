@@ -84,9 +84,9 @@ Closed:
 - `signoff run --release` on both levels (29 and 30 checks), release 1.0
   (*Bosten-WFM 1.0 release notes*).
 - CI (`bash .ci/run`) passed from a clean clone with an empty HOME at
-  `da0f211`, at `4cad334`, and with the new benches at `5f66559` and
-  `b8da545` (7 steps, 0 failed each), whose flow scripts are those of
-  `8bc2ce7`.
+  `da0f211`, at `4cad334`, and with the new benches at `5f66559`,
+  `b8da545` and `ea2ec3c` (7 steps, 0 failed each), whose flow scripts are
+  those of `8bc2ce7`.
 - Mutant survivor 10 is proved harmless outside resets (`make proofs`).
 - Mutant survivors 17 and 92 are killed: 92 by the top bench's marker-order
   check, 17 by the partition bench (`tb/wfm_chan_tb.sv`, an extra bench of the
