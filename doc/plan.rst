@@ -961,6 +961,29 @@ The partition's top edge carries about 430 pins. At a pitch of four tracks
 they have room for about 580 on its 48 um (333 on M3 at 0.144 um and 250 on M5
 at 0.192 um). The bottom edge carries 294.
 
+Port cells
+~~~~~~~~~~
+
+A timing view gives each pin one lumped capacitance and scalar arcs, so it
+can only stand for a port whose net is short and ends on one cell. At both
+levels every data port's net therefore joins its pin to exactly one cell in
+the rows next to the pin. An input gets a ``BUFx2`` port buffer, and hold delay
+and fanout buffering go behind it. An output is driven by its output buffer,
+or by a tie cell where the RTL ties it. The clock ports (``fclk``, ``scan_clk``
+and the lclk inputs) feed their trees and are left out, and an input that no
+cell reads (45 in the partition, 23 at the top, mainly unused AHB attribute
+bits and the upper bits of ``reg_wdata`` and ``phy_rx_ack``) has no cell.
+
+``flow/common/port_cells.tcl`` places the cells after global placement in the
+partition and after the band buffers at the top. Each goes to the free site
+nearest its pin, fixed, and the cell and the port's net are kept from repair.
+The partition's top edge is the densest, with 421 pins on 20.2 um. Its
+buffers need six rows, so a cell can stand up to about 4.3 um from its pin
+(1.08 um of core margin, the rows, and the sideways step). The floorplan and
+scan rule check allows 5.0 um (``WFM_PORT_CELL_REACH``) and one cell pin on
+every such net. It runs on the partition's global placement in CI and on both
+levels' final databases in ``make checks``.
+
 Routing layers
 ~~~~~~~~~~~~~~
 

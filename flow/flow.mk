@@ -53,7 +53,8 @@ CHAN_RTL = $(CURDIR)/rtl/wfm_pkg.sv $(sort $(wildcard $(CURDIR)/rtl/lib/*.sv $(C
 TOP_RTL = $(CHAN_RTL) $(sort $(wildcard $(CURDIR)/rtl/top/*.sv))
 SYNTH_SCRIPTS = $(addprefix $(CURDIR)/flow/common/,cells.mk stage.sh synth.tcl size.tcl scan.tcl)
 FLOORPLAN_SCRIPTS = $(addprefix $(CURDIR)/flow/common/,floorplan.tcl scan.tcl scan_swap.tcl)
-PLACE_SCRIPTS = $(addprefix $(CURDIR)/flow/common/,scan.tcl scan_stitch.tcl connect.tcl scan_enable.tcl port_buffers.tcl)
+PLACE_SCRIPTS = $(addprefix $(CURDIR)/flow/common/,scan.tcl scan_stitch.tcl connect.tcl scan_enable.tcl port_buffers.tcl \
+  port_cells.tcl supply_tie.tcl)
 PLACE_REPORTS = $(addprefix $(CURDIR)/flow/common/,picture.tcl place_report.tcl slack.tcl)
 
 .PHONY: chan-synth chan-floorplan chan-gp chan-place chan-abstract chan-ci \
@@ -86,13 +87,17 @@ chan-place: chan-gp
 	    $(CHAN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/place_report.tcl RUN_LOG_NAME_STEM=3_figures"
 
 # Write each timing view in a session of its own
+# The kit's signal transition limit, which the views give their input pins
+VIEW_MAX_TRANSITION := 320
 CHAN_VIEW_RUN = $(CHAN_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/wfm_channel/abstract.tcl \
-  WFM_VIEW_SDC=$(CHAN_VIEW_SDC) ABSTRACT_SOURCE=$(CHAN_ABSTRACT_SOURCE) WFM_VIEW_DIR=$(CHAN_VIEWS)
+  WFM_VIEW_SDC=$(CHAN_VIEW_SDC) ABSTRACT_SOURCE=$(CHAN_ABSTRACT_SOURCE) WFM_VIEW_DIR=$(CHAN_VIEWS) \
+  WFM_VIEW_MAX_TRANSITION=$(VIEW_MAX_TRANSITION)
 
 chan-abstract: $(CHAN_ABSTRACT_AFTER)
 	@mkdir -p $(CHAN_VIEWS)
 	$(STAGE) $(CHAN_WORK)/abstract_$(CHAN_ABSTRACT_SOURCE).stamp $(CHAN_VIEWS)/wfm_channel.lef \
 	  $(CHAN_WORK)/$(CHAN_ABSTRACT_INPUT).stamp $(CURDIR)/flow/wfm_channel/abstract.tcl \
+	  $(CURDIR)/flow/common/view_limits.tcl \
 	  $(wildcard $(CURDIR)/flow/sdc/wfm_channel/*) -- \
 	  bash -c "$(CHAN_VIEW_RUN) RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow && \
 	    $(CHAN_VIEW_RUN) RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast && \
@@ -138,6 +143,16 @@ top-place: top-floorplan
 check-floorplan-top: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan WFM_CHECK_STAGE=3_place
+
+# The same rules on the routed and final database of each level
+.PHONY: check-floorplan-final-chan check-floorplan-final-top
+check-floorplan-final-chan: chan-final
+	$(CHAN_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_final WFM_CHECK_STAGE=6_final
+
+check-floorplan-final-top: top-final
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_final WFM_CHECK_STAGE=6_final
 
 # Placed timing in every mode, one session a mode
 MODES := full half shift

@@ -18,14 +18,17 @@ HANDOFF_SEQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF,$(TOP_LIB
 handoff_libs = $(foreach file,$(call flow_setting,wfm_channel,$(1)_LIB_FILES),$(if $(findstring _SEQ_,$(notdir $(file))),$(TOP_LIB_DIR)/$(notdir $(file)),$(file)))
 HANDOFF_POOL_LIB = $(KIT_LIB_DIR)/fakeregfile_128x64.lib
 HANDOFF_ENV = WFM_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+  WFM_VIEW_MAX_TRANSITION=$(VIEW_MAX_TRANSITION) \
   WFM_KIT_SLOW_LIBS='$(call handoff_libs,SLOW)' WFM_KIT_TYPICAL_LIBS='$(call handoff_libs,TYPICAL)' \
   WFM_KIT_FAST_LIBS='$(call handoff_libs,FAST)'
 HANDOFF_TOP_ENV = WFM_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+  WFM_VIEW_MAX_TRANSITION=$(VIEW_MAX_TRANSITION) \
   WFM_KIT_SLOW_LIBS='$(call handoff_libs,SLOW) $(HANDOFF_POOL_LIB)' \
   WFM_KIT_TYPICAL_LIBS='$(call handoff_libs,TYPICAL) $(HANDOFF_POOL_LIB)' \
   WFM_KIT_FAST_LIBS='$(call handoff_libs,FAST) $(HANDOFF_POOL_LIB)' \
   WFM_CHAN_VIEWS=$(HANDOFF)/wfm_channel
-HANDOFF_SCRIPTS = $(addprefix $(CURDIR)/flow/common/,handoff.sh handoff_views.tcl physical_cells.tcl icg_liberty.sh)
+HANDOFF_SCRIPTS = $(addprefix $(CURDIR)/flow/common/,handoff.sh handoff_views.tcl physical_cells.tcl icg_liberty.sh \
+  view_limits.tcl)
 
 .PHONY: handoff handoff-chan handoff-top
 

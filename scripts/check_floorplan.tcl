@@ -546,6 +546,66 @@ foreach line $faults {
 verdict [expr { [llength $faults] == 0 && $chained == $scan_flops }] "scan chains" \
   "$chain_count chains of $lengths flops, $chained of $scan_flops scan flops chained"
 
+# Port cells: each data port's net joins its pin to one cell, which stands
+# within WFM_PORT_CELL_REACH of the pin and is fixed in place. The net is kept
+# from repair, and an input's cell too. An input that no cell reads has no cell.
+set reach [setting WFM_PORT_CELL_REACH]
+set clock_pattern [setting WFM_CLOCK_PORTS]
+set faults {}
+set unread {}
+set checked 0
+set farthest 0.0
+set farthest_port ""
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp $clock_pattern $name] } {
+    continue
+  }
+  set iterms [$net getITerms]
+  if { [$bterm getIoType] eq "INPUT" && [llength $iterms] == 0 } {
+    lappend unread $name
+    continue
+  }
+  incr checked
+  if { [llength $iterms] != 1 } {
+    lappend faults "$name: [llength $iterms] cell pins on its net"
+    continue
+  }
+  set iterm [lindex $iterms 0]
+  set inst [$iterm getInst]
+  if { ([$bterm getIoType] eq "INPUT") != [$iterm isInputSignal] } {
+    lappend faults "$name: [$inst getName]/[[$iterm getMTerm] getName] is not its cell's [string tolower [$bterm getIoType]] side"
+  }
+  set pin [$bterm getBBox]
+  set box [$inst getBBox]
+  set distance [um [expr { abs(([$box xMin] + [$box xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2)
+    + abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2) }]]
+  if { $distance > $farthest } {
+    set farthest $distance
+    set farthest_port $name
+  }
+  if { $distance > $reach } {
+    lappend faults [format "%s: %s stands %.2f um from the pin" $name [$inst getName] $distance]
+  }
+  if { ![$inst isFixed] || ![$net isDoNotTouch] || ([$bterm getIoType] eq "INPUT" && ![$inst isDoNotTouch]) } {
+    lappend faults "$name: [$inst getName] or the port's net is free to move or be repaired"
+  }
+}
+foreach line [lrange $faults 0 19] {
+  puts "  $line"
+}
+if { [llength $faults] > 20 } {
+  puts "  ... [expr { [llength $faults] - 20 }] more"
+}
+verdict [expr { [llength $faults] == 0 && $checked > 0 }] "port cells within $reach um" \
+  [format "%d ports, %d faults, farthest %.2f um (%s), %d inputs read by no cell" \
+    $checked [llength $faults] $farthest $farthest_port [llength $unread]]
+if { [llength $unread] > 0 } {
+  puts "  inputs read by no cell: [lsort -dictionary $unread]"
+  incr notes
+}
+
 # Routing layers and the supply pins for the level above
 verdict [expr { [setting MAX_ROUTING_LAYER] == $top_layer }] "routing layers up to $top_layer" \
   "MAX_ROUTING_LAYER [setting MAX_ROUTING_LAYER]"

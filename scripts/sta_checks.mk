@@ -42,7 +42,7 @@ STITCH = mkdir -p $(dir $(BOUNDARY_SPEF)) && python3 $(CURDIR)/scripts/flat_timi
 
 # Every check, partition first
 # A failing check does not stop the rest, and the target fails at the end.
-STA_CHECKS := check-flat-timing-chan check-flat-timing-top check-utilization-chan \
+STA_CHECKS := check-floorplan-final-chan check-floorplan-final-top check-flat-timing-chan check-flat-timing-top check-utilization-chan \
   check-utilization-top check-skew-chan check-skew-top check-gray-skew-chan \
   check-ir-chan check-ir-top
 

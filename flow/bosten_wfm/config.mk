@@ -103,7 +103,10 @@ export PRE_GLOBAL_PLACE_TCL = $(WFM_ROOT)/flow/bosten_wfm/place_ports.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(WFM_ROOT)/flow/common/scan_stitch.tcl
 export WFM_SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_TCL = $(WFM_ROOT)/flow/common/connect.tcl
+# Port cells beside their pins once the band buffers are in (flow/common/port_cells.tcl)
 export PRE_RESIZE_TCL = $(WFM_ROOT)/flow/bosten_wfm/pre_resize.tcl
+export WFM_CLOCK_PORTS = ^(fclk|scan_clk|lclk_(hi|lo)[0-3])$$
+export WFM_PORT_CELL_REACH = 5.0
 export POST_DETAIL_PLACE_TCL = $(WFM_ROOT)/flow/common/connect.tcl
 
 # Clock tree and routing
@@ -129,6 +132,9 @@ export WFM_FLOW_SDC ?= $(WFM_ROOT)/flow/sdc/bosten_wfm/full.sdc
 # Setup repair aims 20 ps high, because the hold buffers that follow it on
 # the pool's SRAM inputs took 14 ps of fclk setup back in the first top run.
 export SETUP_SLACK_MARGIN = 20
+# The ECO's slew rounds aim 20 ps under the 320 ps limit on extracted wires
+# (Bosten-WFM plan, Slew margin)
+export WFM_ECO_SLEW_TARGET = 300
 include $(WFM_ROOT)/flow/common/late.mk
 # Repair after the tree with the kit's delay cells for hold (cts_repair.tcl
 # here, which then runs the shared one)

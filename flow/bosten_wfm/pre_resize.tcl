@@ -195,8 +195,8 @@ foreach entry [lsort -integer -index 0 $bottom_ports] {
 }
 puts "band buffers: $inserted inserted, $moved port buffers moved into the band, $clocks link clock ports left alone, [llength $bottom_ports] bottom-edge ports"
 
-# Tie the new buffers' supply pins now, since every later global_connect
-# skips them (run top-16 left 2,328 of their supply pins on no net until its
-# ECO stage tied them)
-source $::env(WFM_ROOT)/flow/common/supply_tie.tcl
-puts "band buffers: supply pins tied, [wfm_global_connect] do-not-touch cells among them"
+# Place every port's cell next to its pin, the band buffers among them, and
+# tie their supply pins, since every later global_connect skips do-not-touch
+# cells (run top-16 left 2,328 of their supply pins on no net until its ECO
+# stage tied them)
+source $::env(WFM_ROOT)/flow/common/port_cells.tcl

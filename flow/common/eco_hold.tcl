@@ -98,6 +98,11 @@ for { set round 1 } { $round <= $max_rounds } { incr round } {
         $round $pin $hold $setup]
       continue
     }
+    if { [[sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]] isDoNotTouch] } {
+      record [format "eco_hold: round %d, %s at %.1f ps of hold left alone, on a port's kept net" \
+        $round $pin $hold]
+      continue
+    }
     dict set touched [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]] 1
     set iterm [sta::sta_to_db_pin [get_pins $pin]]
     lassign [$iterm getAvgXY] found x y

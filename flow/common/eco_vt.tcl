@@ -333,26 +333,43 @@ proc eco_slew_drivers { scene } {
   return [list [llength $names] [dict values $drivers]]
 }
 
-set swapped_slew 0
-for { set round 1 } { $round <= $max_rounds } { incr round } {
-  set done 0
-  foreach scene [list $slow $fast] {
-    lassign [eco_slew_drivers $scene] count drivers
-    set swaps 0
-    foreach inst $drivers {
-      incr swaps [eco_step $inst $faster SL slack_min $hold_guard]
+# Judge slew against a target under the limit, since the hold swaps and delay
+# cells that follow, and sign-off's own extraction, move the figures again
+# (WFM_ECO_SLEW_TARGET, Bosten-WFM plan, Slew margin)
+set slew_target [eco_env WFM_ECO_SLEW_TARGET 320]
+set_max_transition $slew_target [current_design]
+record "eco_vt: slew target $slew_target ps"
+
+proc eco_slew_rounds { pass } {
+  global max_rounds slow fast faster hold_guard
+  set swapped 0
+  for { set round 1 } { $round <= $max_rounds } { incr round } {
+    set done 0
+    foreach scene [list $slow $fast] {
+      lassign [eco_slew_drivers $scene] count drivers
+      set swaps 0
+      foreach inst $drivers {
+        incr swaps [eco_step $inst $faster SL slack_min $hold_guard]
+      }
+      incr done $swaps
+      record [format "eco_vt: %s slew round %d, %d pins over the target at %s, %d drivers faster" \
+        $pass $round $count $scene $swaps]
     }
-    incr done $swaps
-    record [format "eco_vt: slew round %d, %d pins over their limit at %s, %d drivers faster" $round $count $scene $swaps]
+    incr swapped $done
+    if { $done == 0 } {
+      break
+    }
   }
-  incr swapped_slew $done
-  if { $done == 0 } {
-    break
-  }
+  return $swapped
 }
+
+set swapped_slew [eco_slew_rounds first]
 
 set swapped_slow [eco_data_rounds hold]
 eco_clock_rounds hold
+
+# Slew again, after the slower flavours of the hold rounds
+incr swapped_slew [eco_slew_rounds second]
 
 eco_summary after
 lassign [eco_counts] cells sl

@@ -1,5 +1,6 @@
 # Hand-off views of one level
 source [file dirname [info script]]/physical_cells.tcl
+source [file dirname [info script]]/view_limits.tcl
 
 proc handoff_setting { name } {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
@@ -140,5 +141,6 @@ if { $job eq "liberty" } {
 
   set name ${level}_${mode}_$corner
   write_timing_model -library_name $name $out/$name.lib
+  wfm_view_input_limits $out/$name.lib [handoff_setting WFM_VIEW_MAX_TRANSITION]
   puts "handoff: wrote $name.lib"
 }

@@ -33,5 +33,7 @@ set_clock_latency -source 0 [all_clocks]
 set views $::env(WFM_VIEW_DIR)
 write_timing_model -scene $corner -library_name wfm_channel_$corner \
   $views/wfm_channel_$corner.lib
+source $::env(WFM_ROOT)/flow/common/view_limits.tcl
+wfm_view_input_limits $views/wfm_channel_$corner.lib $::env(WFM_VIEW_MAX_TRANSITION)
 write_abstract_lef -bloat_occupied_layers $views/wfm_channel.lef
 puts "abstract: wrote the $corner view and the LEF from $stage"

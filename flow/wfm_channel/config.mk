@@ -51,13 +51,20 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
 # Placement, with scan chains stitched by location after the first pass
+# Repair aims 25% under the slew limit (240 ps), because the partition's last
+# repair, after global routing, reads slews that extraction raises by up to
+# 77 ps (Bosten-WFM plan, Slew margin).
+export SLEW_MARGIN = 25
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(WFM_ROOT)/flow/common/port_buffers.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(WFM_ROOT)/flow/common/scan_stitch.tcl
 export WFM_SCAN_CHAINS = 4
-export POST_GLOBAL_PLACE_TCL = $(WFM_ROOT)/flow/common/connect.tcl
+# Port cells beside their pins after global placement (flow/common/port_cells.tcl)
+export POST_GLOBAL_PLACE_TCL = $(WFM_ROOT)/flow/common/port_cells.tcl
+export WFM_CLOCK_PORTS = ^(fclk|lclk_hi|lclk_lo|scan_clk)$$
+export WFM_PORT_CELL_REACH = 5.0
 export PRE_RESIZE_TCL = $(WFM_ROOT)/flow/common/scan_enable.tcl
 export POST_DETAIL_PLACE_TCL = $(WFM_ROOT)/flow/common/connect.tcl
 
