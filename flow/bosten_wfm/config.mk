@@ -132,6 +132,9 @@ export WFM_FLOW_SDC ?= $(WFM_ROOT)/flow/sdc/bosten_wfm/full.sdc
 # Setup repair aims 20 ps high, because the hold buffers that follow it on
 # the pool's SRAM inputs took 14 ps of fclk setup back in the first top run.
 export SETUP_SLACK_MARGIN = 20
+# No gate cloning in repair: a clone of an input's port cell is connected to
+# the port's kept net, and repair stops there (ODB-0373)
+export SKIP_GATE_CLONING = 1
 # The ECO's slew rounds aim 20 ps under the 320 ps limit on extracted wires
 # (Bosten-WFM plan, Slew margin)
 export WFM_ECO_SLEW_TARGET = 300

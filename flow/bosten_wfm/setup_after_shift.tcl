@@ -32,8 +32,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "setup_after_shift: [llength $held] hold buffers kept as they are"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+# Repair by sizing and threshold voltage alone. With the hold buffers kept,
+# buffering stops at the first net that feeds one (RSZ-3006), and cloning
+# connects a copy of a port cell to the port's kept net (ODB-0373).
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
-  -skip_buffer_removal -max_buffer_percent 10 -verbose
+  -skip_buffer_removal -skip_buffering -skip_gate_cloning -max_buffer_percent 10 -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
