@@ -984,6 +984,47 @@ scan rule check allows 5.0 um (``WFM_PORT_CELL_REACH``) and one cell pin on
 every such net. It runs on the partition's global placement in CI and on both
 levels' final databases in ``make checks``.
 
+Slew margin
+~~~~~~~~~~~
+
+The specification allows 320 ps of transition on every signal pin. Repair
+reads the slew from estimated wires, and routing then lengthens the nets, so
+each repair must aim under the limit by what extraction adds to its estimate.
+On release 1.0's databases, extraction read the slews at SS higher than the
+flow's estimates by these amounts (pins of 200 ps or more extracted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - Partition, 95th / 99th percentile
+     - Top, 95th / 99th percentile
+   * - Placement (repair after global placement)
+     - 124.0 / 124.9 ps
+     - 116.8 / 136.1 ps
+   * - Global route (the partition's last repair)
+     - 73.5 / 76.8 ps
+     - 60.5 / 76.9 ps
+   * - The top's ECO extraction
+     - no ECO
+     - 0.0 ps, the same extraction as sign-off's
+
+The partition's last repair runs on global-route estimates, so it aims
+77 ps under the limit, at 240 ps (``SLEW_MARGIN`` of 25%). The top's last
+repair of slew is its ECO on the routed database, whose extraction equals
+sign-off's. Its slew rounds aim at 300 ps (``WFM_ECO_SLEW_TARGET``) and run
+again after the hold swaps, since a slower flavour softens the edges it
+drives. The 20 ps cover the delay cells that the ECO's hold step adds after
+the rounds, each loading its net with one more input. The top's repair after
+placement keeps its 20% margin (256 ps). A margin that covers the 130 ps by
+which placement estimates fall short would aim at about 190 ps on every net of
+the crowded strip, and the ECO reads the real figure anyway.
+
+The partition's timing views give their input pins the kit's 320 ps limit.
+``write_timing_model`` writes none, so release 1.0's top left 60 partition
+input pins between 320 and 432 ps that neither repair nor sign-off checked
+(mainly ``reg_wdata`` into ``u_chan2`` and ``u_chan3``).
+
 Routing layers
 ~~~~~~~~~~~~~~
 
