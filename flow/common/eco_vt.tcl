@@ -144,7 +144,13 @@ proc eco_swap { inst new_name } {
   if { $master eq "NULL" } {
     return 0
   }
+  # A port cell is kept from repair, but a flavour swap leaves its footprint,
+  # pins and place as they are
+  set db_inst [sta::sta_to_db_inst $inst]
+  set kept [$db_inst isDoNotTouch]
+  $db_inst setDoNotTouch 0
   replace_cell $inst $lib_cell
+  $db_inst setDoNotTouch $kept
   return 1
 }
 
