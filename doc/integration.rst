@@ -153,6 +153,14 @@ has one BUFx2 at the top, in the band beside the port, so each channel faces
 its own PHY through one buffer. The link clock ports reach the partitions'
 pins with no buffer.
 
+From the flow of release 1.1, every data port at both levels, the scan and test ports
+included, reaches exactly one cell, which stands within 5 um of its pin: an
+input's port buffer or an output's driver. Your driver therefore sees one
+cell's input and a few um of wire, which the view's pin capacitance gives.
+The clock ports (``fclk``, ``scan_clk`` and the link clocks) feed their trees
+directly, and inputs that no cell reads have no cell (*Bosten-WFM plan*,
+section Port cells).
+
 The block routes on M1 to M7, and you may route over it on M8 and above. The
 partitions route on M1 to M5, and the top crosses them on M6 and M7.
 

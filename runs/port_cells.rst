@@ -162,7 +162,28 @@ repair after placement::
   [ERROR RSZ-3006] Failed to insert buffer before loads for net u_retire/_0701_
 
 An output's cell is therefore fixed in place but left free for repair, and
-only its net to the pin is kept.
+only its net to the pin is kept. Three more tools stopped on the kept marks,
+each fixed in the script where it arose:
+
+* The top's setup repair after the shift session, on a test placement::
+
+    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net rel_data[0]
+
+  Gate cloning copied a port cell and joined the copy to the port's kept net.
+  The top's repair now runs without cloning (``SKIP_GATE_CLONING``). With
+  cloning off, buffering then stopped at a net that feeds one of the hold
+  buffers that this session keeps (``RSZ-3006``), so the session repairs by
+  sizing and flavour alone. On the test placement it took ``fclk`` setup from
+  -23.3 to +21.0 ps at SS on estimated wires.
+* The top's ECO in the release run::
+
+    eco_vt: before   slow  worst setup    -43.7 ps, worst hold    -11.1 ps
+    [ERROR ODB-0368] Attempt to change master of dont_touch instance input1228
+
+  A port cell lay on a failing setup path. A flavour swap leaves the cell's
+  footprint, pins and place as they are, so the ECO lifts the mark around the
+  swap. The rerun ended at +3.1 ps of setup at SS and +0.9 ps of hold at FF
+  on its own extraction.
 
 Slew
 ----

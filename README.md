@@ -10,19 +10,19 @@ level (`bosten_wfm`) over four copies of a hardened channel partition
 
 ![routed top, release run release-1](runs/img/bosten_wfm_routed_small.png)
 
-**Status: signed off at `8bc2ce7`.** A clean checkout of `8bc2ce7` built both
-levels from nothing with `make signoff` (release run release-1): SIGNOFF PASS
-on `wfm_channel` (27 checks) and on `bosten_wfm` (28 checks), in `full`,
-`half` and `shift`, and every project check of `make checks` passed.
-`signoff run --release` passed on both levels' results (29 checks on the
-partition, 30 on the top). The
-commits after `8bc2ce7` change the benches, the interface's rules that they
-check, documents and records, and no RTL, constraint or flow file. With the
-new benches, the sign-off command passed again on release-1's layouts at
-`39eaf13` (run signoff-head-1, 28 and 29 checks). The records of the
-last round are *Top routing, seventh round* and *Release run of 8bc2ce7* in
-`runs/`, and the release notes are *Bosten-WFM 1.0 release notes*
-(`doc/release_notes.rst`).
+**Status: signed off at `8bc2ce7` (release 1.0); release 1.1 in its release
+run.** Release 1.1 gives every data port one fixed cell beside its pin at
+both levels and aims the slew repair under the limit (*Port cells and slew
+margin, release 1.1* in `runs/`). Its release run release-2, a clean clone
+built with `make signoff` at the flow of `f370b7c`, has signed off the
+partition (SIGNOFF PASS, 27 checks; `signoff run --release` SIGNOFF PASS, 29
+checks; setup +25.7 ps at SS, hold +12.9 ps at FF, worst slew 301.2 ps).
+The top had reached its ECO stage and has no sign-off yet, so the figures
+below are still release 1.0's (release-1). Release 1.0 was built from a clean
+checkout of `8bc2ce7` with SIGNOFF PASS on `wfm_channel` (27 checks) and on
+`bosten_wfm` (28 checks), every project check of `make checks` passing, and
+`signoff run --release` passing on both levels (*Bosten-WFM 1.0 release
+notes*, `doc/release_notes.rst`).
 
 ## Targets and measured results
 
