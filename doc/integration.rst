@@ -94,7 +94,15 @@ Note the following limits of the Liberty views:
   handoff-3 in the run records lists the ports that lie outside. A Liberty
   pin carries a lumped capacitance, so an input whose wire inside the block
   is long comes out a few ps optimistic for input hold (the partition's
-  ``in_data[139]``, 13.2 ps, run handoff-2).
+  ``in_data[139]``, 13.2 ps, run handoff-2). The partition built with the
+  port cells of release 1.1 (release-2) reads back within the bounds in all
+  20 sessions (run handoff-6), with ``in_data[139]`` at 0.64 fF. Its views are
+  not yet part of a release, since the top of that run has no final database.
+* The arcs are written with an ideal edge at every port, and the read-back
+  drives each input with ``BUFx2_ASAP7_75t_R``. The edge at the ``fclk`` port
+  slows the partition's first clock buffer, which makes input hold by the
+  view up to about 10 ps optimistic at SS (+9.75 ps in handoff-6). Keep that
+  margin on the partition's input hold budgets.
 * The pool and FIFO macros (``fakeregfile_128x64``, ``fakeregfile_64x64``)
   have a typical Liberty view only, so every timing figure that rests on them
   is an estimate. The block's constraints give them a 10% derate at every

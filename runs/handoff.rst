@@ -287,3 +287,35 @@ the slew on setup only, hold was as before, and setup moved from optimistic
 to pessimistic, past the 25 ps bound in ``shift`` at SS. The scalar arcs cannot
 carry both the driver's load and the port's edge, so neither form was kept,
 and the top's views were not rebuilt this way.
+
+Clock-port edge in the views (run handoff-5, not kept)
+------------------------------------------------------
+
+The partition's views of release-1 were written once more with the edge that
+the budgets' driving cell gives at each clock port set as that port's
+transition, measured in a session of its own for each mode and corner
+(``fclk`` 49.9 ps rise at SS). Input hold came within the bounds, and setup
+by the view moved out of them on both sides (+21.4 ps at SS in ``full``,
+-26.8 ps in ``shift``). 5 of 20 sessions failed, and the view scripts stay
+without it. *Port cells and slew margin, release 1.1* gives the lines.
+
+Partition views of release-2 (run handoff-6)
+--------------------------------------------
+
+``make handoff-chan`` and ``make check-handoff-chan`` ran on release-2's
+partition, whose data ports each reach one cell beside the pin, with
+``BUILD`` set to a folder of their own and release-1's top views copied in,
+since the view sessions load both levels' LEF and Liberty. The views carry a
+320 ps ``max_transition`` on every input pin. All 20 sessions pass::
+
+  PASS  wfm_channel view full slow setup by the view        665 ports from -25 to +10 ps, 0 outside, largest difference -7.18 ps (in_marker_epoch[2])
+  PASS  wfm_channel view full slow input hold by the view   369 ports from -25 to +10 ps, 0 outside, largest difference +9.75 ps (reg_wdata[2])
+  PASS  wfm_channel view shift slow setup by the view       673 ports from -25 to +10 ps, 0 outside, largest difference -22.34 ps (scan_out[3])
+  PASS  handoff check wfm_channel: all 20 sessions passed
+
+``in_data[139]``, 13.2 ps optimistic in handoff-3, now has a pin
+capacitance of 0.64 fF against 12.49 fF. The worst input hold difference,
++9.75 ps at SS, lies 0.25 ps inside the bound. It is the term that the trace
+found on every ``fclk`` input (the driving cell's edge at the ``fclk`` port),
+so the margin there is small. The top's views of release 1.1 were not
+written, because its release run stopped before the final stage.

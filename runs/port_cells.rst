@@ -1,5 +1,5 @@
-Port cells and slew margin (release 1.1)
-========================================
+Port cells and slew margin (release 1.1, run release-2)
+=======================================================
 
 Release 1.0's hand-off views could not be timed against. Its read-back
 (handoff-3) failed 3 of 20 sessions on ``wfm_channel`` and 4 of 20 on
@@ -222,3 +222,114 @@ optimistic side, and 5 of 20 sessions failed instead of 3::
 As with the data inputs' edges in handoff-4, a scalar arc cannot carry the
 edge for setup and hold at once, so the view scripts stay without it. The
 cause of the setup shift was not traced.
+
+Release run release-2
+---------------------
+
+A clean clone was built with ``make signoff`` (8 threads). It was checked out
+at ``e8fa381`` and brought to ``bb6dd9a`` while the partition's sign-off ran,
+before the top's first stage, and to ``f370b7c`` after the top's ECO had
+stopped (above). Every stage that completed therefore ran on the content of
+``f370b7c``, whose partition inputs equal those of ``e8fa381``.
+
+The partition reached SIGNOFF PASS (27 checks), and ``signoff run --release``
+from a checkout of ``bb6dd9a`` beside the locked limits passed too::
+
+  SIGNOFF PASS wfm_channel: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS wfm_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top was placed, built its tree and routed to 0 violations after eight
+passes (12,853, 2,021, 1,411, 34, 6, 6, 13, 0). Its ECO's flavour swaps
+ended at +3.1 ps of setup at SS and +0.9 ps of hold at FF, and the hold step
+then gave two shift scan inputs in ``u_dispatch`` a delay cell each (-5.1 and
+-1.3 ps). Routing those nets restarts the router on the whole top from pass
+0, and this time it did not settle: 1,487, 1,471, 2,963, 2,942 and 2,942
+violations after passes 0 to 4, mostly metal spacing on M1 and M2, with one
+restart for a pool free-list pin without an access point, the fault that
+stopped the slew repeaters of run top-16. The run was stopped there at
+19:22 UTC, so the top of release 1.1 has no final database, no sign-off, no
+project checks and no hand-off views. Release 1.0 stays the signed-off
+release.
+
+The rule check passes on the top's routed database before the ECO
+(``5_3_fillcell``) and on the partition's final database::
+
+  PASS  port cells within 5.0 um   1710 ports, 0 faults, farthest 2.44 um (scan_out[23]), 23 inputs read by no cell
+  PASS  port cells within 5.0 um   677 ports, 0 faults, farthest 4.24 um (reg_rdata[24]), 45 inputs read by no cell
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``wfm_channel``, release-1
+     - ``wfm_channel``, release-2
+     - ``bosten_wfm``, release-1
+     - ``bosten_wfm``, release-2
+   * - Hand-off sessions outside the read-back bounds
+     - 3 of 20 (handoff-3)
+     - 0 of 20 (handoff-6)
+     - 4 of 20 (handoff-3)
+     - not run
+   * - View pin capacitance at SS
+     - ``in_data[139]`` 12.49 fF
+     - ``in_data[139]`` 0.64 fF, largest data input 1.17 fF
+     - ``wr_byte_en[29]`` 11.50 fF
+     - not written
+   * - First cell on an input's net
+     - a hold buffer on 358 of 375, up to 84.7 um away
+     - the port cell on every one, at most 4.24 um away
+     - a hold buffer on 390 of 546, up to 149.5 um away
+     - the port cell on every one, at most 2.44 um away (routed, before the ECO)
+   * - Worst signal slew at SS (limit 320 ps)
+     - 281.5 ps
+     - 301.2 ps (``u_framer/_4050_/A1``)
+     - 319.7 ps, and 432.1 ps unchecked at partition inputs
+     - no sign-off
+   * - Setup at SS / hold at FF, sign-off
+     - +25.3 / +8.6 ps
+     - +25.7 / +12.9 ps
+     - +11.5 / +3.7 ps
+     - ECO's own: +3.1 / +0.9 ps
+   * - Placed cells, cell area
+     - 11,697, 1,632.6 um2
+     - 11,773, 1,637.7 um2
+     - 30,671, 4,534.2 um2
+     - 26,108 at placement, 4,002.3 um2
+   * - Clock skew, sign-off (limit 80 ps)
+     - 76.3 ps
+     - 79.0 ps
+     - 72.7 ps
+     - no sign-off
+
+The partition's worst slew rose by 19.7 ps although its repair now aims at
+240 ps. The worst pin is a load of the framer's 49-fanout net, whose
+extracted slew the global-route estimate reads far lower (section Slew).
+That margin, 18.8 ps, is below the 77 ps that the plan derives, so the slew
+item is met only in part at the partition and not shown at the top.
+
+Not run or not checked
+----------------------
+
+* The top's ECO, final stage, sign-off, ``make checks`` and hand-off views of
+  release-2. The partition's views of release-2 were read back against
+  release-1's top views (handoff-6), which the view session loads beside
+  them.
+* The partition's simulation checks (scan shift, power-up). In the first
+  ``make signoff`` call, whose top stopped in the ECO, ``make checks`` ran on
+  with ``-k``. Every timing check of the partition passed there: the
+  floorplan and scan rules on ``6_final``, flat timing (6 sessions),
+  utilization and SLVT share (54.9%, 21.7%), skew (4 sessions), Gray skew
+  (4 sessions) and IR (0.73% VDD, 0.67% VSS). The simulation checks did not
+  run, since their target waits for the top.
+* The report excerpts in ``runs/reports`` are still top-10's. The generator
+  (``scripts/report_excerpts.py``) was run only on release-1's sign-off
+  reports.
+
+The partition's placed and routed pictures in ``runs/img`` are release-2's.
+The top's are still release-1's.
+The partition's sign-off in release-2 ran with ``--record``, but its figures
+were not copied into ``runs/signoff.csv``, which keeps release 1.0's figures
+for both levels until a release 1.1 is signed off at both.

@@ -891,6 +891,57 @@ route. DRC is that of the detailed router, and is empty before routing.
      - 1,632.6 um2
      - this table
 
+   * - release-2
+     - both
+     - clean clone, ``make signoff`` at the flow of ``f370b7c`` (8 threads; partition at ``e8fa381``'s content, equal for the partition): ``wfm_channel`` SIGNOFF PASS (27 checks); ``bosten_wfm`` routed to 0 violations, ECO swaps to +3.1 / +0.9 ps on its own extraction, then the router's rerun for two hold delay cells stayed at 2,942 violations after five passes and the run was stopped before the final stage
+     - +25.7 (partition)
+     - 0
+     - +12.9 (partition)
+     - 0
+     - 0 (partition), 2,942 (top, ECO reroute)
+     - 1,638 um2 (partition)
+     - ``port_cells.rst``
+   * - release-chan-3
+     - ``wfm_channel``
+     - ``signoff run --release`` on release-2's partition from a checkout of ``bb6dd9a`` (4 jobs), SIGNOFF PASS, 29 checks
+     - +25.7
+     - 0
+     - +12.9
+     -
+     - 0
+     - 1,638 um2
+     - ``port_cells.rst``
+   * - handoff-5
+     - ``wfm_channel``
+     - trial, not kept: release-1's partition views written with the driving cell's edge at the clock ports; read-back fails 5 of 20 sessions (setup +21.4 ps at SS in ``full``, -26.8 ps in ``shift``)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``handoff.rst``
+   * - handoff-6
+     - ``wfm_channel``
+     - ``make handoff-chan`` and ``make check-handoff-chan`` on release-2's partition (2 threads), against release-1's top views: all 20 sessions pass (worst input hold +9.75 ps at SS)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``handoff.rst``
+   * - port-test-1
+     - ``bosten_wfm``
+     - trial placement and tree of the top with port cells on release-1's partition views (6 threads): repair after placement stopped with RSZ-3006 while output cells were kept; then setup repair after the shift session stopped with ODB-0373 (cloning) and RSZ-3006 (kept hold buffers); without both it ended at +21.0 ps on estimated wires
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``port_cells.rst``
+
 Function checks (``signoff run --only lock,design,bench,coverage,mutants``):
 
 .. list-table::

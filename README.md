@@ -10,15 +10,18 @@ level (`bosten_wfm`) over four copies of a hardened channel partition
 
 ![routed top, release run release-1](runs/img/bosten_wfm_routed_small.png)
 
-**Status: signed off at `8bc2ce7` (release 1.0); release 1.1 in its release
-run.** Release 1.1 gives every data port one fixed cell beside its pin at
-both levels and aims the slew repair under the limit (*Port cells and slew
-margin, release 1.1* in `runs/`). Its release run release-2, a clean clone
-built with `make signoff` at the flow of `f370b7c`, has signed off the
-partition (SIGNOFF PASS, 27 checks; `signoff run --release` SIGNOFF PASS, 29
-checks; setup +25.7 ps at SS, hold +12.9 ps at FF, worst slew 301.2 ps).
-The top had reached its ECO stage and has no sign-off yet, so the figures
-below are still release 1.0's (release-1). Release 1.0 was built from a clean
+**Status: signed off at `8bc2ce7` (release 1.0). Release 1.1 is not
+released.** Its flow (`f370b7c`) gives every data port one fixed cell beside
+its pin at both levels and aims the slew repair under the limit (*Port cells
+and slew margin, release 1.1* in `runs/`). In its release run release-2, a
+clean clone built with `make signoff`, the partition signed off (SIGNOFF PASS,
+27 checks, and `signoff run --release`, 29 checks), and its hand-off views
+read back within the bounds in all 20 sessions (run handoff-6, against
+release-1's top views). The top routed to 0 violations, but the router's
+rerun after the ECO's two hold delay cells did not settle (2,942 violations
+after five passes), so the run was stopped before the top's sign-off
+(`signoff/pending`, row `top_eco_route`). The figures below are release 1.0's
+(release-1) unless a row names release-2. Release 1.0 was built from a clean
 checkout of `8bc2ce7` with SIGNOFF PASS on `wfm_channel` (27 checks) and on
 `bosten_wfm` (28 checks), every project check of `make checks` passing, and
 `signoff run --release` passing on both levels (*Bosten-WFM 1.0 release
@@ -26,7 +29,7 @@ notes*, `doc/release_notes.rst`).
 
 ## Targets and measured results
 
-All layout figures come from release run release-1, the clean-checkout
+Layout figures come from release run release-1, the clean-checkout
 `make signoff` of `8bc2ce7` (`runs/release.rst`). Bench figures come from the
 function runs on the frozen RTL (`runs/bench.rst`). Power and IR figures rest
 on the fakeregfiles' typical-only models and are estimates.
@@ -40,7 +43,7 @@ on the fakeregfiles' typical-only models and are estimates.
 | Rate switch under traffic: no lost, reordered or duplicated flit, resume within 64 lclk | pass | passes | bench `+test=rate_switch` |
 | Setup at SS with 5% OCV, every mode | slack at least 0 | partition +25.3 ps; top +11.5 ps | release-1 |
 | Hold at every corner and mode | slack at least 0 | partition +8.6 ps; top +3.7 ps (FF); flat shift hold inside the partitions at least +8.9 ps (FF) | release-1 |
-| Slew on signal pins | at most 320 ps | partition passes; top 319.7 ps at SS | release-1 |
+| Slew on signal pins | at most 320 ps | partition 281.5 ps, 301.2 ps in release-2; top 319.7 ps at SS, and 60 partition input pins up to 432.1 ps that the views of release-1 left unchecked | release-1, release-2 |
 | Clock slew at TT | at most 60 ps | top 34.4 ps | release-1 |
 | SLVT share | at most 32% | partition 21.7%, top 14.6%, whole design 18.9% | release-1 |
 | Utilization at RTL freeze | 54% | partition 54.9%, top 51.6% | release-1 (`make check-utilization`) |
@@ -56,6 +59,8 @@ on the fakeregfiles' typical-only models and are estimates.
 | Coverage, lines and branches | 90% | top 99.9% / 99.4%, partition 99.7% / 99.4% | `runs/bench.rst` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 20, partition 27 / 20 (26 / 20 by the top bench alone) | signoff-head-1, `runs/bench.rst` |
 | Cells | about 21,000 a partition, 17,000 top | 8,015 and 22,970 at synthesis (EPOCHS = 8) | release-1 |
+| Placed cells | about 101,000 in all; about 54,400 synthesized cells once the plan measured them (*Bosten-WFM plan*, Measured counts) | 11,697 a partition and 30,671 at the top, 77,459 in all; partition 11,773 in release-2 | release-1, release-2 |
+| Data port cells | one cell beside each data port's pin | partition: 677 ports, at most 4.24 um; top: 1,710 ports, at most 2.44 um (routed, before the ECO) | release-2 |
 
 Rate switch figures for each channel and direction, and what the bench leaves
 out, are in *Bosten-WFM rate switch results* (`doc/rate_switch.rst`), and idle
@@ -83,6 +88,11 @@ Closed:
   on a bad input (the `*-fault` targets and the records).
 - `signoff run --release` on both levels (29 and 30 checks), release 1.0
   (*Bosten-WFM 1.0 release notes*).
+- Port cells at both levels (`flow/common/port_cells.tcl`), held by the
+  floorplan and scan rule check in CI (the partition's global placement) and
+  in `make checks` (both final databases). The check fails on release-1's
+  layouts (966 faults in the partition, 2,039 at the top) and passes on
+  release-2's.
 - CI (`bash .ci/run`) passed from a clean clone with an empty HOME at
   `da0f211`, at `4cad334`, and with the new benches at `5f66559`,
   `b8da545` and `ea2ec3c` (7 steps, 0 failed each), whose flow scripts are
@@ -94,15 +104,28 @@ Closed:
   (*Testbench on the RTL*, section Survivors after release 1.0).
 
 Open:
-- The read-back of release-1's hand-off views (handoff-3, `runs/handoff.rst`)
-  fails 3 of 20 sessions on the partition, one port each just outside the
-  tolerance at SS (`in_data[139]` 13.2 ps optimistic for input hold), and 4
-  of 20 on the top, where up to 15 `wr_byte_en` inputs come out up to
-  26.0 ps optimistic for setup by the view at SS. Time those inputs with the
-  netlist and SPEF. A trial that wrote the partition's views at each input's
-  slew under its budget's driving cell did not help (handoff-4, not kept).
-- The worst signal slew of the top lies 0.3 ps under its 320 ps limit
-  (`u_dispatch/_4133_/Y`, release-1).
+- Release 1.1. The top of release-2 has no final database: after the ECO's
+  flavour swaps (+3.1 ps setup at SS, +0.9 ps hold at FF on its own
+  extraction), two shift scan inputs in `u_dispatch` got a hold delay cell,
+  and the router's rerun of the whole top from pass 0 stayed at 2,942
+  violations (M1 and M2 spacing) after five passes, restarting once for a pool
+  free-list pin without an access point, as on run top-16. The top's
+  sign-off, `make checks`, its hand-off views, the report excerpts in `runs/`
+  (still top-10's) and the 1.1 release notes are therefore not done.
+- The read-back of release-1's hand-off views (handoff-3) fails 3 of 20
+  sessions on the partition and 4 of 20 on the top, all optimistic: the
+  first cell of each failing input was a hold buffer or a port buffer 43 to
+  79 um from its pin. Release-2's partition views pass all 20 sessions (handoff-6). Its worst
+  input hold difference, +9.75 ps at SS, is the edge of the budgets' driving
+  cell at the `fclk` port, which an ideal-edge arc leaves out. Writing that
+  edge into the views moved setup out of the bounds instead (trial
+  handoff-5, not kept).
+- Slew margin. The partition's worst slew rose from 281.5 to 301.2 ps in
+  release-2 although its repair now aims at 240 ps, 18.8 ps under the limit
+  against the 77 ps that *Bosten-WFM plan*, section Slew margin, derives. The
+  top's margin is not shown, since release-2's top has no sign-off. Release
+  1.0's top had 60 partition input pins between 320 and 432 ps that its
+  views did not check. The views now carry the limit.
 - Mutant survivors 7 and 9 are neither killed nor equivalent. Formal runs
   show what each keeps: 7 keeps the rate mux glitch-free (`lclk_select`), and
   9 equals the RTL's mux outside the reset windows (`reset_lo`). Each moves a
