@@ -1055,6 +1055,12 @@ Function checks (``signoff run --only lock,design,bench,coverage,mutants``):
      - pass
      - 27 of 30 / 20 of 20, pass (survivors 7, 9, 10)
      - this table
+   * - ci-3461f0d
+     - both
+     - ``bash .ci/run`` from a clean clone of ``3461f0d`` with an empty HOME (4 threads): 7 steps, 0 failed, about 12 min, with the port cell rule on the partition's global placement
+     - pass (CI's coverage step)
+     - pass (CI's mutant step)
+     - README
    * - ci-ea2ec3c
      - both
      - ``bash .ci/run`` from a clean clone of ``ea2ec3c`` with an empty HOME (4 threads): 7 steps, 0 failed, 8 min 46 s
