@@ -135,7 +135,7 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(STAGE) $(TOP_WORK)/place.stamp $(TOP_RESULTS)/3_place.odb \
 	  $(TOP_WORK)/floorplan.stamp $(PLACE_SCRIPTS) $(PLACE_REPORTS) \
-	  $(addprefix $(CURDIR)/flow/bosten_wfm/,place_ports.tcl pre_resize.tcl strip_row.tcl) $(CURDIR)/flow/common/supply_tie.tcl -- \
+	  $(addprefix $(CURDIR)/flow/bosten_wfm/,place_ports.tcl pre_resize.tcl) $(CURDIR)/flow/common/supply_tie.tcl -- \
 	  bash -c "$(TOP_ORFS) do-place && \
 	    env QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=3_picture && \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/place_report.tcl RUN_LOG_NAME_STEM=3_figures"
