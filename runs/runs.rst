@@ -931,6 +931,46 @@ route. DRC is that of the detailed router, and is empty before routing.
      -
      -
      - ``handoff.rst``
+   * - trace-1
+     - both
+     - handoff-3's failing read-back sessions repeated with paths reported from each port to its first register, and again with the driving cells dropped (2 threads): view and netlist agree to 0.00 ps at an ideal edge; census of every port's first cell
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``port_cells.rst``
+   * - slew-1
+     - both
+     - slews of release-1's databases with placement and global-route estimates against the final and sign-off extractions (2 threads): extraction higher by up to 125 ps (placement) and 77 ps (global route) at the 99th percentile; the ECO's extraction equals sign-off's
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``port_cells.rst``, *Bosten-WFM plan* (Slew margin)
+   * - eco-test-1
+     - ``bosten_wfm``
+     - the ECO scripts of ``e8fa381`` on release-1's routed top with the partition views given the 320 ps input limit (4 threads): 233 pins over the 300 ps target at SS, 102 drivers swapped, 28 pins left; no delay cell
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``port_cells.rst``
+   * - pre-resize-compare
+     - ``bosten_wfm``
+     - the top's pre-resize hook with and without the lift of port buffers into the strip, on release-2's global placement: the written DEFs are identical
+     -
+     -
+     -
+     -
+     -
+     -
+     - this table
    * - port-test-1
      - ``bosten_wfm``
      - trial placement and tree of the top with port cells on release-1's partition views (6 threads): repair after placement stopped with RSZ-3006 while output cells were kept; then setup repair after the shift session stopped with ODB-0373 (cloning) and RSZ-3006 (kept hold buffers); without both it ended at +21.0 ps on estimated wires

@@ -14,7 +14,7 @@ level (`bosten_wfm`) over four copies of a hardened channel partition
 released.** Its flow (`f370b7c`) gives every data port one fixed cell beside
 its pin at both levels and aims the slew repair under the limit (*Port cells
 and slew margin, release 1.1* in `runs/`). In its release run release-2, a
-clean clone built with `make signoff`, the partition signed off (SIGNOFF PASS,
+clean clone built with `make signoff` at the flow of `f370b7c`, the partition signed off (SIGNOFF PASS,
 27 checks, and `signoff run --release`, 29 checks), and its hand-off views
 read back within the bounds in all 20 sessions (run handoff-6, against
 release-1's top views). The top routed to 0 violations, but the router's
