@@ -1095,6 +1095,12 @@ Function checks (``signoff run --only lock,design,bench,coverage,mutants``):
      - pass
      - 27 of 30 / 20 of 20, pass (survivors 7, 9, 10)
      - this table
+   * - ci-5a59c6b
+     - both
+     - ``bash .ci/run`` from a clean clone of ``5a59c6b`` with an empty HOME (4 threads): 7 steps, 0 failed, about 16 min
+     - pass (CI's coverage step)
+     - pass (CI's mutant step)
+     - README
    * - ci-3461f0d
      - both
      - ``bash .ci/run`` from a clean clone of ``3461f0d`` with an empty HOME (4 threads): 7 steps, 0 failed, about 12 min, with the port cell rule on the partition's global placement

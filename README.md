@@ -96,8 +96,8 @@ Closed:
 - CI (`bash .ci/run`) passed from a clean clone with an empty HOME at
   `da0f211`, at `4cad334`, and with the new benches at `5f66559`,
   `b8da545` and `ea2ec3c` (7 steps, 0 failed each), whose flow scripts are
-  those of `8bc2ce7`, and at `3461f0d` with the port cells of release 1.1
-  (7 steps, 0 failed).
+  those of `8bc2ce7`, and at `3461f0d` and `5a59c6b` with the port cells of release 1.1
+  (7 steps, 0 failed each).
 - Mutant survivor 10 is proved harmless outside resets (`make proofs`).
 - Mutant survivors 17 and 92 are killed: 92 by the top bench's marker-order
   check, 17 by the partition bench (`tb/wfm_chan_tb.sv`, an extra bench of the
