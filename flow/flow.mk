@@ -221,7 +221,7 @@ $(eval $(call late_stages,top,$(TOP_WORK),$(TOP_RESULTS),TOP_LATE_ORFS,$(addpref
 # A second session then gives the hold misses that the swaps leave a delay
 # cell each and routes the nets that change (flow/common/eco_hold.tcl).
 ECO_SCRIPTS = $(addprefix $(CURDIR)/flow/common/,eco_vt.tcl eco_extract.tcl eco_common.tcl slack.tcl clock_chain.tcl \
-  eco_hold.tcl eco_hold_find.tcl shift_case.tcl supply_tie.tcl)
+  eco_hold.tcl eco_hold_find.tcl eco_session.tcl eco_shift_cells.tcl shift_case.tcl supply_tie.tcl)
 
 .PHONY: top-eco
 top-eco: top-route

@@ -3,25 +3,7 @@
 # a session holds one set of constraints. Writes one line for each endpoint
 # whose hold slack lies under the target at either corner: the pin, its worst
 # hold slack and its worst setup slack in this mode.
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(WFM_ECO_HOLD_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# Read the routed wires, then the mode's constraints
-foreach scene [sta::scenes] {
-  read_spef -corner $scene $::env(WFM_ECO_HOLD_SPEF)
-}
-set ::clock_tree_built 1
-source /opt/signoff/sdc.tcl
-set mode $::env(WFM_ECO_HOLD_MODE)
-if { $mode eq "shift" } {
-  source $::env(WFM_ROOT)/flow/common/shift_case.tcl
-  wfm_read_sdc $::env(WFM_SHIFT_SDC)
-} else {
-  read_sdc $::env(WFM_ECO_HOLD_SDC)
-}
-set_propagated_clock [all_clocks]
+source [file join $::env(WFM_ROOT) flow/common/eco_session.tcl]
 
 # List the endpoints under the target
 set target $::env(WFM_ECO_HOLD_TARGET)

@@ -154,6 +154,44 @@ proc eco_swap { inst new_name } {
   return 1
 }
 
+# Shift hold
+# This session holds the full mode's constraints, where scan_en is held at 0
+# and no scan input is timed, so a faster flavour on a scan hop is free here
+# and costs shift hold, which the tree stage repaired with a margin on
+# estimated wires alone. On release-2's top the swaps left two shift scan
+# inputs in u_dispatch at -5.1 and -1.3 ps; their delay cells then needed a
+# detailed route of the whole top, which did not settle. A session in shift
+# mode (flow/common/eco_shift_cells.tcl) lists the cells on shift hold paths
+# under the hold guard, which keep their flavour in the faster rounds, and
+# after the swaps it names the cells on shift hold paths under
+# WFM_ECO_SHIFT_HOLD_TARGET, which go slower under the setup guard as the
+# full mode's hold misses do. The delay cells of flow/common/eco_hold.tcl are
+# then left only what no flavour can close.
+set shift_target [eco_env WFM_ECO_SHIFT_HOLD_TARGET 3]
+proc eco_shift_cells { odb limit label } {
+  set list $::env(RESULTS_DIR)/5_4_eco_shift_$label.txt
+  file delete -force $list
+  set ::env(WFM_ECO_HOLD_ODB) $odb
+  set ::env(WFM_ECO_HOLD_SPEF) $::spef
+  set ::env(WFM_ECO_SHIFT_LIMIT) $limit
+  set ::env(WFM_ECO_SHIFT_CELLS) $list
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    [file join $::env(WFM_ROOT) flow/common/eco_shift_cells.tcl] >@ stdout 2>@ stderr
+  if { ![file exists $list] } {
+    error "eco_vt: the shift session wrote no $list"
+  }
+  set cells [dict create]
+  set stream [open $list]
+  while { [gets $stream line] >= 0 } {
+    lassign $line name slack
+    dict set cells $name $slack
+  }
+  close $stream
+  return $cells
+}
+set shift_held [eco_shift_cells $::env(RESULTS_DIR)/5_3_fillcell.odb $hold_guard held]
+record "eco_vt: [dict size $shift_held] cells on shift hold paths under $hold_guard ps keep their flavour in the faster rounds"
+
 eco_summary before
 lassign [eco_counts] cells sl
 record "eco_vt: $cells standard cells, $sl SL before"
@@ -170,6 +208,9 @@ proc eco_step { inst steps last other guard } {
   }
   set target [dict get $steps $vt]
   if { $target eq "SL" && $sl + 1 > $slvt_share * $cells } {
+    return 0
+  }
+  if { $last eq "SL" && [dict exists $::shift_held [get_full_name $inst]] } {
     return 0
   }
   if { [eco_cell_slack $inst $other] < $guard } {
@@ -376,6 +417,36 @@ eco_clock_rounds hold
 
 # Slew again, after the slower flavours of the hold rounds
 incr swapped_slew [eco_slew_rounds second]
+
+# Shift hold misses, each round judged in a shift session on the swapped
+# database
+proc eco_shift_rounds { } {
+  global max_rounds slower setup_guard shift_target
+  set swapped 0
+  set odb $::env(RESULTS_DIR)/5_4_eco_shift.odb
+  for { set round 1 } { $round <= $max_rounds } { incr round } {
+    orfs_write_db $odb
+    set on_paths [eco_shift_cells $odb $shift_target round$round]
+    file delete -force $odb
+    if { [dict size $on_paths] == 0 } {
+      record "eco_vt: shift hold round $round, no path under $shift_target ps"
+      break
+    }
+    set done 0
+    dict for {name slack} $on_paths {
+      set inst [get_cells $name]
+      incr done [eco_step $inst $slower R slack_max $setup_guard]
+    }
+    incr swapped $done
+    record [format "eco_vt: shift hold round %d, %d cells on paths under %s ps (worst %.1f ps), %d slower" \
+      $round [dict size $on_paths] $shift_target [tcl::mathfunc::min {*}[dict values $on_paths]] $done]
+    if { $done == 0 } {
+      break
+    }
+  }
+  return $swapped
+}
+incr swapped_slow [eco_shift_rounds]
 
 eco_summary after
 lassign [eco_counts] cells sl
