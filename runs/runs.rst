@@ -961,6 +961,26 @@ route. DRC is that of the detailed router, and is empty before routing.
      -
      -
      - ``port_cells.rst``
+   * - eco-test-2
+     - ``wfm_channel``
+     - the ECO scripts of ``91fe2b5`` on a copy of release-3's routed partition (4 threads), to try the shift session: 942 shift hold paths under the 20 ps guard (worst +13.8 ps), 1,148 cells held from faster flavours; no shift path under the 3 ps target, no swap; with the target at 16 ps, 233, 20 and 4 cells went slower in three rounds (worst +13.8 to +15.1 ps); ``eco_hold.tcl`` then found no endpoint under 0 ps in any mode
+     -
+     -
+     -
+     -
+     -
+     -
+     - this table
+   * - eco-test-3
+     - ``bosten_wfm``
+     - ``eco_vt.tcl`` of the working tree after ``91fe2b5`` on a copy of release-3's routed top (4 threads): the shift rounds took the worst shift hold from -5.1 to -2.1 ps (9 cells slower) and left ``scan_in[3]`` into ``u_dispatch/g_rep[2].rep_data_q[83]`` SI, whose port cell and hold buffers were R already; the capture leaf and its parent clock buffer, L to SL, took it to 0.0 ps with full setup +3.1 ps and hold +1.1 ps unchanged
+     -
+     -
+     -
+     -
+     -
+     -
+     - this table
    * - pre-resize-compare
      - ``bosten_wfm``
      - the top's pre-resize hook with and without the lift of port buffers into the strip, on release-2's global placement: the written DEFs are identical

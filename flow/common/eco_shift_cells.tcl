@@ -5,12 +5,14 @@
 # one line for each cell whose output lies on a shift hold path under
 # WFM_ECO_SHIFT_LIMIT ps at either corner: the cell and the worst slack of
 # those paths. A path that ends at an output port is listed as well, since a
-# slower cell mends it just as much.
+# slower cell mends it just as much. With WFM_ECO_SHIFT_ENDS set, it writes
+# the endpoints of those paths with their worst slack there as well.
 set ::env(WFM_ECO_HOLD_MODE) shift
 source [file join $::env(WFM_ROOT) flow/common/eco_session.tcl]
 
 set limit $::env(WFM_ECO_SHIFT_LIMIT)
 set cells [dict create]
+set ends [dict create]
 set endpoints 0
 set worst ""
 foreach scene [sta::scenes] {
@@ -22,6 +24,10 @@ foreach scene [sta::scenes] {
       set worst $slack
     }
     incr endpoints
+    set end [get_full_name [get_property $path endpoint]]
+    if { ![dict exists $ends $end] || $slack < [dict get $ends $end] } {
+      dict set ends $end $slack
+    }
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if { [get_property $pin direction] ne "output" } {
@@ -43,6 +49,14 @@ dict for {name slack} $cells {
   puts $out [list $name [format %.2f $slack]]
 }
 close $out
+# The endpoints of those paths, when the ECO asks for them
+if { [info exists ::env(WFM_ECO_SHIFT_ENDS)] && $::env(WFM_ECO_SHIFT_ENDS) ne "" } {
+  set out [open $::env(WFM_ECO_SHIFT_ENDS) w]
+  dict for {name slack} $ends {
+    puts $out [list $name [format %.2f $slack]]
+  }
+  close $out
+}
 if { $worst eq "" } {
   puts "eco_shift_cells: no shift hold path under $limit ps"
 } else {

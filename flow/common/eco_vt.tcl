@@ -168,26 +168,36 @@ proc eco_swap { inst new_name } {
 # full mode's hold misses do. The delay cells of flow/common/eco_hold.tcl are
 # then left only what no flavour can close.
 set shift_target [eco_env WFM_ECO_SHIFT_HOLD_TARGET 3]
-proc eco_shift_cells { odb limit label } {
+proc eco_shift_session { odb limit label } {
   set list $::env(RESULTS_DIR)/5_4_eco_shift_$label.txt
-  file delete -force $list
+  set ends_list $::env(RESULTS_DIR)/5_4_eco_shift_${label}_ends.txt
+  file delete -force $list $ends_list
   set ::env(WFM_ECO_HOLD_ODB) $odb
   set ::env(WFM_ECO_HOLD_SPEF) $::spef
   set ::env(WFM_ECO_SHIFT_LIMIT) $limit
   set ::env(WFM_ECO_SHIFT_CELLS) $list
+  set ::env(WFM_ECO_SHIFT_ENDS) $ends_list
   exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     [file join $::env(WFM_ROOT) flow/common/eco_shift_cells.tcl] >@ stdout 2>@ stderr
-  if { ![file exists $list] } {
-    error "eco_vt: the shift session wrote no $list"
+  set found {}
+  foreach file [list $list $ends_list] {
+    if { ![file exists $file] } {
+      error "eco_vt: the shift session wrote no $file"
+    }
+    set items [dict create]
+    set stream [open $file]
+    while { [gets $stream line] >= 0 } {
+      lassign $line name slack
+      dict set items $name $slack
+    }
+    close $stream
+    lappend found $items
   }
-  set cells [dict create]
-  set stream [open $list]
-  while { [gets $stream line] >= 0 } {
-    lassign $line name slack
-    dict set cells $name $slack
-  }
-  close $stream
-  return $cells
+  return $found
+}
+# Cells on shift hold paths under LIMIT ps
+proc eco_shift_cells { odb limit label } {
+  return [lindex [eco_shift_session $odb $limit $label] 0]
 }
 set shift_held [eco_shift_cells $::env(RESULTS_DIR)/5_3_fillcell.odb $hold_guard held]
 record "eco_vt: [dict size $shift_held] cells on shift hold paths under $hold_guard ps keep their flavour in the faster rounds"
@@ -447,6 +457,99 @@ proc eco_shift_rounds { } {
   return $swapped
 }
 incr swapped_slow [eco_shift_rounds]
+
+# Shift hold misses that no data cell can close, by the capture register's
+# clock: the worst endpoint's buffers up to the nearest clock gate, nearest
+# first, one step faster one at a time. A swap stays only if a shift session finds the worst
+# shift hold slack higher, and this session finds the full mode's worst setup
+# at SS and hold at FF no lower than zero or their value before. The rounds
+# aim at WFM_ECO_SHIFT_CLOCK_TARGET ps, a little above zero, since the last
+# swap that a round keeps may leave the worst path only just over it. On
+# release-3's top, scan_in[3] reached u_dispatch's g_rep[2].rep_data_q[83]
+# SI pin at -2.2 ps through its port cell and two hold buffers, R already.
+proc eco_shift_worst { ends limit } {
+  if { [dict size $ends] == 0 } {
+    return $limit
+  }
+  return [tcl::mathfunc::min {*}[dict values $ends]]
+}
+proc eco_shift_clock_rounds { } {
+  global slow fast faster max_rounds
+  set odb $::env(RESULTS_DIR)/5_4_eco_shift.odb
+  set limit [eco_env WFM_ECO_SHIFT_CLOCK_TARGET 1]
+  set tried [dict create]
+  set swaps 0
+  for { set round 1 } { $round <= $max_rounds } { incr round } {
+    orfs_write_db $odb
+    set ends [lindex [eco_shift_session $odb $limit clock$round] 1]
+    if { [dict size $ends] == 0 } {
+      record "eco_vt: shift clock round $round, no shift hold path under $limit ps"
+      break
+    }
+    set worst_before [eco_shift_worst $ends $limit]
+    set candidates {}
+    dict for {name slack} $ends {
+      if { $slack > $worst_before } {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if { $pin eq "" } {
+        record "eco_vt: shift clock round $round, $name at $slack ps is a port, left alone"
+        continue
+      }
+      set register [get_cells -of_objects $pin]
+      foreach other [get_pins -of_objects $register] {
+        if { [get_property $other is_clock] } {
+          foreach inst_name [eco_clock_buffers $other] {
+            lappend candidates $inst_name $name
+          }
+        }
+      }
+    }
+    set improved 0
+    foreach {inst_name name} $candidates {
+      if { [dict exists $tried $inst_name] } {
+        continue
+      }
+      dict set tried $inst_name 1
+      set inst [sta::find_instance $inst_name]
+      set cell [get_property $inst ref_name]
+      set vt [eco_vt $cell]
+      if { $vt eq "" || ![dict exists $faster $vt] } {
+        continue
+      }
+      set target [dict get $faster $vt]
+      set setup_before [eco_worst $slow max]
+      set hold_before [eco_worst $fast min]
+      eco_swap $inst [eco_flavour $cell $target]
+      set setup_after [eco_worst $slow max]
+      set hold_after [eco_worst $fast min]
+      set worst_after ""
+      if { $setup_after >= min(0.0, $setup_before) && $hold_after >= min(0.0, $hold_before) } {
+        orfs_write_db $odb
+        set worst_after [eco_shift_worst [lindex [eco_shift_session $odb $limit try_$swaps] 1] $limit]
+      }
+      if { $worst_after ne "" && $worst_after > $worst_before } {
+        incr swaps
+        set improved 1
+        record [format "eco_vt: shift clock %s capture %s %s to %s, worst shift hold %.1f to %.1f ps, full worst setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+          $inst_name $name $vt $target $worst_before $worst_after $setup_before $setup_after $hold_before $hold_after]
+        break
+      }
+      eco_swap $inst $cell
+      record [format "eco_vt: shift clock %s capture %s %s to %s not kept (shift %s ps, full setup %.1f ps, hold %.1f ps)" \
+        $inst_name $name $vt $target [expr { $worst_after eq "" ? "not judged" : [format %.1f $worst_after] }] \
+        $setup_after $hold_after]
+    }
+    if { !$improved } {
+      break
+    }
+  }
+  file delete -force $odb
+  record "eco_vt: $swaps clock buffers swapped for shift hold"
+  return $swaps
+}
+eco_shift_clock_rounds
 
 eco_summary after
 lassign [eco_counts] cells sl
