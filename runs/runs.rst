@@ -981,6 +981,16 @@ route. DRC is that of the detailed router, and is empty before routing.
      -
      -
      - this table
+   * - port-rep-test-1
+     - ``bosten_wfm``
+     - the top's pre-route hook (``flow/bosten_wfm/grt_layers.tcl``) with port repeaters on a copy of release-3's tree database (4 threads): 6 nets from kept input port cells over the 256 ps target by the placement estimate (up to 475.5 ps at ``u_chan2/scan_in[0]``, 181 to 234 um), one BUFx4 each, the loads then at 141 to 184 ps; a plain ``repair_design`` on the same database had left all six alone
+     -
+     -
+     -
+     -
+     -
+     -
+     - this table
    * - pre-resize-compare
      - ``bosten_wfm``
      - the top's pre-resize hook with and without the lift of port buffers into the strip, on release-2's global placement: the written DEFs are identical

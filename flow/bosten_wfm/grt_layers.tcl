@@ -3,3 +3,112 @@
 # gcells of the top-left corner, where the write ports' buffers crowd the edge,
 # and the router asked for 22% in place of the platform's 25% reduction.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.22
+
+# Repeaters behind the input port cells
+# repair_design leaves a net alone when its driver is kept from repair, so the
+# nets that the input port cells (flow/common/port_cells.tcl) drive are never
+# buffered. On release-3's top the scan_in port cells on the left edge drove
+# u_chan2's scan_in pins over about 230 um of wire: 457 and 475 ps by the
+# placement estimate after the tree, and 343.8 and 341.5 ps at sign-off,
+# against the limit of 320 ps. Each such net whose slew at a load passes the
+# repair target (the limit less SLEW_MARGIN) by the placement estimate gets a
+# chain of repeaters on the straight line from the port cell to the loads'
+# centre, one for each WFM_PORT_REPEATER_SPAN um (120 unless set) beyond the
+# first, of WFM_PORT_REPEATER_CELL (BUFx4_ASAP7_75t_R unless set), and the
+# rows are legalised before the global route. A span of 120 um keeps each
+# stretch near 24 fF of wire, which a BUFx2 drives well under the target.
+proc wfm_port_repeaters { } {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set span 120.0
+  if { [env_var_exists_and_non_empty WFM_PORT_REPEATER_SPAN] } {
+    set span $::env(WFM_PORT_REPEATER_SPAN)
+  }
+  set cell BUFx4_ASAP7_75t_R
+  if { [env_var_exists_and_non_empty WFM_PORT_REPEATER_CELL] } {
+    set cell $::env(WFM_PORT_REPEATER_CELL)
+  }
+  set target [expr { 320.0 * (1.0 - $::env(SLEW_MARGIN) / 100.0) }]
+  estimate_parasitics -placement
+  set plans {}
+  foreach inst [$block getInsts] {
+    if { ![$inst isDoNotTouch] || ![regexp {^BUF} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set from_port 0
+    set out_net "NULL"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" } {
+        continue
+      }
+      if { [$iterm isInputSignal] && [llength [$net getBTerms]] > 0 } {
+        set from_port 1
+      }
+      if { [$iterm isOutputSignal] } {
+        set out_net $net
+      }
+    }
+    if { !$from_port || $out_net eq "NULL" || [$out_net getSigType] eq "CLOCK" } {
+      continue
+    }
+    set loads {}
+    set worst 0.0
+    set driver [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "direction == output"]
+    foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      lappend loads $pin
+      set slew [get_property $pin slew_max]
+      if { $slew > $worst } {
+        set worst $slew
+      }
+    }
+    if { [llength $loads] == 0 || $worst <= $target } {
+      continue
+    }
+    lappend plans [list $inst $out_net $loads $worst]
+  }
+  set added 0
+  foreach plan $plans {
+    lassign $plan inst net loads worst
+    set box [$inst getBBox]
+    set x0 [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+    set y0 [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set x1 [expr { $sum_x / [llength $loads] }]
+    set y1 [expr { $sum_y / [llength $loads] }]
+    set length [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / $micron }]
+    set count [expr { max(1, int(ceil($length / $span)) - 1) }]
+    set name [$net getName]
+    # From the loads back towards the port cell, each repeater taking the
+    # one after it as its load
+    set pins $loads
+    for { set i $count } { $i >= 1 } { incr i -1 } {
+      set f [expr { double($i) / ($count + 1) }]
+      set x [expr { ($x0 + $f * ($x1 - $x0)) / $micron }]
+      set y [expr { ($y0 + $f * ($y1 - $y0)) / $micron }]
+      set buffer port_rep_${added}
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+        -buffer_name $buffer -net_name port_rep_net_${added}
+      set pins [get_pins $buffer/A]
+      incr added
+    }
+    puts [format "port repeaters: %s, %.1f ps at a load, %.0f um, %d repeaters" $name $worst $length $count]
+  }
+  if { $added > 0 } {
+    set_placement_padding -global \
+      -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+      -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    detailed_placement
+    source $::env(WFM_ROOT)/flow/common/supply_tie.tcl
+    wfm_global_connect
+    estimate_parasitics -placement
+  }
+  puts "port repeaters: [llength $plans] nets over $target ps, $added repeaters"
+}
+wfm_port_repeaters
