@@ -991,6 +991,16 @@ route. DRC is that of the detailed router, and is empty before routing.
      -
      -
      - this table
+   * - port-rep-test-2
+     - ``bosten_wfm``
+     - the same hook with repeaters also on nets from a partition's output pin to an output port cell longer than 120 um, on the same copy (4 threads): 10 nets, among them ``u_chan0/scan_out[2]`` and ``[3]`` (141 um, 221 to 225 ps by the placement estimate, 386 and 398 ps at release-3b's sign-off), whose port cells' inputs then read 54 and 55 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - this table
    * - pre-resize-compare
      - ``bosten_wfm``
      - the top's pre-resize hook with and without the lift of port buffers into the strip, on release-2's global placement: the written DEFs are identical

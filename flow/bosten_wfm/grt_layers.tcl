@@ -67,12 +67,64 @@ proc wfm_port_repeaters { } {
     }
     lappend plans [list $inst $out_net $loads $worst]
   }
+  # Nets from a partition's output pin to an output port cell: the placement
+  # estimate reads them lower than extraction, since the partition's pin
+  # drives them from its view alone. On release-3's second pass u_chan0's
+  # scan_out[2] and [3] drove 141 um to the top's scan_out port cells at
+  # 386 and 398 ps at sign-off, where the estimate had stayed under the
+  # target. Each one longer than a span gets repeaters as well.
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch] } {
+        continue
+      }
+      set to_port 0
+      foreach load [$net getITerms] {
+        if { [$load isInputSignal] && [[$load getInst] isDoNotTouch] == 0 } {
+          foreach other [[$load getInst] getITerms] {
+            set other_net [$other getNet]
+            if { [$other isOutputSignal] && $other_net ne "NULL" && [llength [$other_net getBTerms]] > 0 } {
+              set to_port 1
+            }
+          }
+        }
+      }
+      if { !$to_port } {
+        continue
+      }
+      lassign [$iterm getAvgXY] found px py
+      set far 0.0
+      set loads {}
+      foreach load [$net getITerms] {
+        if { [$load getInst] eq $inst } {
+          continue
+        }
+        lassign [$load getAvgXY] found x y
+        set far [expr { max($far, (abs($x - $px) + abs($y - $py)) / $micron) }]
+      }
+      if { $far <= $span } {
+        continue
+      }
+      set driver [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+      lappend plans [list $iterm $net $loads [get_property [lindex $loads 0] slew_max]]
+    }
+  }
+
   set added 0
   foreach plan $plans {
-    lassign $plan inst net loads worst
-    set box [$inst getBBox]
-    set x0 [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
-    set y0 [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+    lassign $plan source net loads worst
+    if { [catch { $source getAvgXY } found] == 0 && [llength $found] == 3 } {
+      lassign $found found x0 y0
+    } else {
+      set box [$source getBBox]
+      set x0 [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+      set y0 [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+    }
     set sum_x 0.0
     set sum_y 0.0
     foreach load $loads {
@@ -109,6 +161,6 @@ proc wfm_port_repeaters { } {
     wfm_global_connect
     estimate_parasitics -placement
   }
-  puts "port repeaters: [llength $plans] nets over $target ps, $added repeaters"
+  puts "port repeaters: [llength $plans] nets, $added repeaters"
 }
 wfm_port_repeaters
