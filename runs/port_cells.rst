@@ -260,17 +260,21 @@ The rule check passes on the top's routed database before the ECO
 Before and after
 ----------------
 
+Release-3 rebuilt both levels from nothing on a new machine with the flow of
+``3da3212`` (*Release run of 1.1 (release-3)*); its partition repeated
+release-2 exactly.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``wfm_channel``, release-1
-     - ``wfm_channel``, release-2
+     - ``wfm_channel``, release-2 and release-3
      - ``bosten_wfm``, release-1
-     - ``bosten_wfm``, release-2
+     - ``bosten_wfm``, release-3 pass 2
    * - Hand-off sessions outside the read-back bounds
      - 3 of 20 (handoff-3)
-     - 0 of 20 (handoff-6)
+     - 0 of 20 (handoff-6, against release-1's top views)
      - 4 of 20 (handoff-3)
      - not run
    * - View pin capacitance at SS
@@ -282,54 +286,49 @@ Before and after
      - a hold buffer on 358 of 375, up to 84.7 um away
      - the port cell on every one, at most 4.24 um away
      - a hold buffer on 390 of 546, up to 149.5 um away
-     - the port cell on every one, at most 2.44 um away (routed, before the ECO)
+     - the port cell on every one, at most 2.44 um away (final database)
    * - Worst signal slew at SS (limit 320 ps)
      - 281.5 ps
      - 301.2 ps (``u_framer/_4050_/A1``)
      - 319.7 ps, and 432.1 ps unchecked at partition inputs
-     - no sign-off
+     - 398.1 ps (``output1693/A``), and 385.9 ps: two pins over the limit
    * - Setup at SS / hold at FF, sign-off
      - +25.3 / +8.6 ps
      - +25.7 / +12.9 ps
      - +11.5 / +3.7 ps
-     - ECO's own: +3.1 / +0.9 ps
+     - +1.4 / +5.9 ps
    * - Placed cells, cell area
      - 11,697, 1,632.6 um2
      - 11,773, 1,637.7 um2
      - 30,671, 4,534.2 um2
-     - 26,108 at placement, 4,002.3 um2
+     - 30,833, 4,604.5 um2
    * - Clock skew, sign-off (limit 80 ps)
      - 76.3 ps
      - 79.0 ps
      - 72.7 ps
-     - no sign-off
+     - 79.4 ps
 
 The partition's worst slew rose by 19.7 ps although its repair now aims at
 240 ps. The worst pin is a load of the framer's 49-fanout net, whose
 extracted slew the global-route estimate reads far lower (section Slew).
 That margin, 18.8 ps, is below the 77 ps that the plan derives, so the slew
-item is met only in part at the partition and not shown at the top.
+item is met only in part at the partition.
+
+The top's setup margin fell from +11.5 to +4.1 and +1.4 ps in release-3's
+sign-off passes 1 and 2. Its worst path at
+SS is an input port's (``rel_valid`` into ``u_release``'s total), and its port
+cell, a BUFx2 kept from repair, now drives the two loads that the port drove
+before: 40.8 ps of the path in release-3 pass 2. The ECO closes setup to
+zero and no further (a target of 0 ps), so the margin left is what the
+swaps leave.
 
 Not run or not checked
 ----------------------
 
-* The top's ECO, final stage, sign-off, ``make checks`` and hand-off views of
-  release-2. The partition's views of release-2 were read back against
-  release-1's top views (handoff-6), which the view session loads beside
-  them.
-* The partition's simulation checks (scan shift, power-up). In the first
-  ``make signoff`` call, whose top stopped in the ECO, ``make checks`` ran on
-  with ``-k``. Every timing check of the partition passed there: the
-  floorplan and scan rules on ``6_final``, flat timing (6 sessions),
-  utilization and SLVT share (54.9%, 21.7%), skew (4 sessions), Gray skew
-  (4 sessions) and IR (0.73% VDD, 0.67% VSS). The simulation checks did not
-  run, since their target waits for the top.
-* The report excerpts in ``runs/reports`` are still top-10's. The generator
-  (``scripts/report_excerpts.py``) was run only on release-1's sign-off
-  reports.
-
-The partition's placed and routed pictures in ``runs/img`` are release-2's.
-The top's are still release-1's.
-The partition's sign-off in release-2 ran with ``--record``, but its figures
-were not copied into ``runs/signoff.csv``, which keeps release 1.0's figures
-for both levels until a release 1.1 is signed off at both.
+* Release-2's top had no final database. Release-3 rebuilt both levels; its
+  record (*Release run of 1.1 (release-3)*) says which of the top's sign-off
+  passes, project checks, hand-off views and release bars ran.
+* The report excerpts in ``runs/reports`` come from the release run named in
+  each file (``scripts/report_excerpts.py``).
+* ``runs/signoff.csv`` keeps release 1.0's figures for both levels until a
+  release 1.1 is signed off at both.

@@ -891,6 +891,56 @@ route. DRC is that of the detailed router, and is empty before routing.
      - 1,632.6 um2
      - this table
 
+   * - release-3
+     - ``wfm_channel``
+     - clean clone laid at ``b283ba7`` on an empty build folder, ``make signoff-chan`` (8 threads): SIGNOFF PASS, 27 checks, the figures of release-2
+     - +25.7
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 1,637.7 um2
+     - ``release_1_1.rst``
+   * - release-chan-4
+     - ``wfm_channel``
+     - ``signoff run --release`` on release-3's partition from a checkout of ``91fe2b5`` (4 jobs), SIGNOFF PASS, 29 checks; again from ``21a3bdf``, the same
+     - +25.7
+     - 0
+     - +12.9
+     -
+     - 0
+     - 1,637.7 um2
+     - ``release_1_1.rst``
+   * - release-3 ECO trial
+     - ``bosten_wfm``
+     - release-3's top, tree at ``b283ba7``'s content, routed (8 passes to 0), ECO of ``91fe2b5``: a delay cell for a shift miss at -2.2 ps started a reroute of the whole top, stopped in its first pass
+     - +3.1 (ECO's own)
+     -
+     - +1.1 (ECO's own)
+     - 0
+     - 0
+     -
+     - ``release_1_1.rst``
+   * - release-3 pass 1
+     - ``bosten_wfm``
+     - the same routing, ECO of ``af3eaa6`` (shift clock swaps, no delay cell), final, sign-off: SIGNOFF FAIL on electrical alone (``u_chan2/scan_in[2]``, ``[0]`` at 343.8, 341.5 ps at SS)
+     - +4.1
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 4,603.9 um2
+     - ``release_1_1.rst``
+   * - release-3 pass 2
+     - ``bosten_wfm``
+     - routing again at ``21a3bdf`` with 6 port repeaters (7 passes to 0), ECO, final, sign-off: SIGNOFF FAIL on electrical alone (``output1693/A``, ``output1692/A`` at 398.1, 385.9 ps at SS)
+     - +1.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 4,604.5 um2
+     - ``release_1_1.rst``
    * - release-2
      - both
      - clean clone, ``make signoff`` at the flow of ``f370b7c`` (8 threads; partition at ``e8fa381``'s content, equal for the partition): ``wfm_channel`` SIGNOFF PASS (27 checks); ``bosten_wfm`` routed to 0 violations, ECO swaps to +3.1 / +0.9 ps on its own extraction, then the router's rerun for two hold delay cells stayed at 2,942 violations after five passes and the run was stopped before the final stage
@@ -993,7 +1043,7 @@ route. DRC is that of the detailed router, and is empty before routing.
      - this table
    * - port-rep-test-2
      - ``bosten_wfm``
-     - the same hook with repeaters also on nets from a partition's output pin to an output port cell longer than 120 um, on the same copy (4 threads): 10 nets, among them ``u_chan0/scan_out[2]`` and ``[3]`` (141 um, 221 to 225 ps by the placement estimate, 386 and 398 ps at release-3b's sign-off), whose port cells' inputs then read 54 and 55 ps
+     - the same hook with repeaters also on nets from a partition's output pin to an output port cell longer than 120 um, on the same copy (4 threads): 10 nets, among them ``u_chan0/scan_out[2]`` and ``[3]`` (141 um, 221 to 225 ps by the placement estimate, 386 and 398 ps at release-3 pass 2's sign-off), whose port cells' inputs then read 54 and 55 ps
      -
      -
      -
@@ -1135,6 +1185,12 @@ Function checks (``signoff run --only lock,design,bench,coverage,mutants``):
      - pass
      - 27 of 30 / 20 of 20, pass (survivors 7, 9, 10)
      - this table
+   * - ci-3da3212
+     - both
+     - ``bash .ci/run`` from a clean clone of ``3da3212`` with an empty HOME (4 threads): 7 steps, 0 failed, about 21 min
+     - pass (CI's coverage step)
+     - pass (CI's mutant step)
+     - README
    * - ci-5a59c6b
      - both
      - ``bash .ci/run`` from a clean clone of ``5a59c6b`` with an empty HOME (4 threads): 7 steps, 0 failed, about 16 min

@@ -1,0 +1,97 @@
+Release run of 1.1 (release-3)
+==============================
+
+Release run release-3 built both levels from nothing in a clean clone of the
+project, laid at ``b283ba7`` on an empty build folder (8 threads), after the
+machine had been replaced and every earlier build was gone. The clone was
+moved to later commits between stages, and every stage is keyed on the
+content of its inputs, so each stage below names the commit whose content it
+ran on. No partition input changed after ``b283ba7``, so the partition's
+stages stand for every later commit.
+
+Partition
+---------
+
+``make signoff-chan`` (synthesis to sign-off, about 25 minutes to GDS)::
+
+   SIGNOFF PASS wfm_channel: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with the same figures as release-2 (setup +25.7 ps at SS, hold +12.9 ps at FF,
+1,637.7 um2 of cells). ``signoff run --release`` from a second checkout
+beside the locked limits (4 jobs) passed at ``91fe2b5`` and again at
+``21a3bdf``::
+
+   SIGNOFF PASS wfm_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top
+---
+
+The top's synthesis, floorplan, placement and tree ran once, at ``b283ba7``,
+and repeated release-2's tree exactly (fclk registers 486.2 to 602.4 ps at SS
+on estimates; fclk setup -15.9 ps and hold -20.6 ps at the tree stage). The
+routing and ECO then ran four times, and sign-off three times (passes 1 to 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Flow at
+     - Routing (violations after each pass)
+     - ECO
+     - Sign-off
+   * - ECO trial
+     - ``91fe2b5``
+     - 12,853, 2,021, 1,411, 34, 6, 6, 13, 0 (as release-2)
+     - the shift rounds took the worst shift hold from -5.1 to -2.1 ps;
+       ``eco_hold.tcl`` then gave ``u_dispatch/g_rep[2].rep_data_q[83]``'s SI
+       pin a delay cell, and the router's rerun of the whole top was stopped
+       in its first pass
+     - not run
+   * - 1
+     - ``af3eaa6``
+     - the ECO trial's
+     - two capture clock buffers of that SI pin L to SL took the worst shift
+       hold to at least +1.0 ps; no delay cell, no rerouting; +3.1 ps setup,
+       +1.1 ps hold on its own extraction
+     - SIGNOFF FAIL, electrical alone: ``u_chan2/scan_in[2]`` and ``[0]`` at
+       343.8 and 341.5 ps at SS (limit 320); setup +4.1 ps, hold +1.1 ps
+   * - 2
+     - ``21a3bdf``
+     - 12,731, 1,939, 1,488, 60, 1, 1, 0, with 6 repeaters behind the
+       ``scan_in`` port cells
+     - no shift path under 3 ps; +0.8 ps setup, +5.9 ps hold
+     - SIGNOFF FAIL, electrical alone: ``output1693/A`` and ``output1692/A``
+       (the top's ``scan_out[11]`` and ``[10]`` port cells, driven 141 um from
+       ``u_chan0/scan_out[3]`` and ``[2]``) at 398.1 and 385.9 ps at SS; setup
+       +1.4 ps, hold +5.9 ps
+   * - 3
+     - ``3da3212``
+     - running when this record was written
+     -
+     -
+
+The ECO trial showed what release-2 had met: the full mode's session of the ECO does
+not time scan inputs, and the tree stage's shift repair works on estimated
+wires. Two shift paths from ``scan_in`` ports (``scan_in[3]`` through its port
+cell and two hold buffers, all R already) missed after routing, and a delay
+cell on a routed top costs a detailed route of the whole top, which did not
+settle in release-2. The ECO now keeps shift paths' cells from faster
+flavours, swaps shift misses' cells slower, and, where no data cell is left,
+swaps the capture register's clock buffers faster, each swap judged in a
+shift session and in the full mode.
+
+Pass 1's slew misses come from the port cells: ``repair_design`` leaves
+alone a net whose driver is kept, so the ``scan_in`` port cells on the left
+edge drove ``u_chan2``'s scan inputs over about 230 um. A plain
+``repair_design`` on the tree's database left all six such nets alone
+(run port-rep-test-1). The pre-route hook now puts repeaters on them.
+
+Pass 2's slew misses are nets from a partition's output pin to an output port
+cell, 141 um long, which the placement estimate read at 221 to 225 ps and
+sign-off at 386 to 398 ps. The hook now gives such nets over 120 um repeaters
+as well (run port-rep-test-2).
+
+Not run yet on release-3's top: ``make checks``, ``make handoff`` and
+``make check-handoff``, and ``signoff run --release``. The partition's
+``make checks`` targets ran in part on pass 2's top while pass 3 was being
+prepared, and were stopped; they do not count.

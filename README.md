@@ -8,29 +8,31 @@ built in ASAP7 with OpenROAD-flow-scripts at a 1.06 GHz fabric clock: a top
 level (`bosten_wfm`) over four copies of a hardened channel partition
 (`wfm_channel`), in three modes (`full`, `half`, `shift`).
 
-![routed top, release run release-1](runs/img/bosten_wfm_routed_small.png)
+![routed top, release run release-3 pass 2](runs/img/bosten_wfm_routed_small.png)
 
 **Status: signed off at `8bc2ce7` (release 1.0). Release 1.1 is not
-released.** Its flow (`f370b7c`) gives every data port one fixed cell beside
-its pin at both levels and aims the slew repair under the limit (*Port cells
-and slew margin, release 1.1* in `runs/`). In its release run release-2, a
-clean clone built with `make signoff` at the flow of `f370b7c`, the partition signed off (SIGNOFF PASS,
-27 checks, and `signoff run --release`, 29 checks), and its hand-off views
-read back within the bounds in all 20 sessions (run handoff-6, against
-release-1's top views). The top routed to 0 violations, but the router's
-rerun after the ECO's two hold delay cells did not settle (2,942 violations
-after five passes), so the run was stopped before the top's sign-off
-(`signoff/pending`, row `top_eco_route`). The figures below are release 1.0's
-(release-1) unless a row names release-2. Release 1.0 was built from a clean
-checkout of `8bc2ce7` with SIGNOFF PASS on `wfm_channel` (27 checks) and on
-`bosten_wfm` (28 checks), every project check of `make checks` passing, and
-`signoff run --release` passing on both levels (*Bosten-WFM 1.0 release
-notes*, `doc/release_notes.rst`).
+released yet.** Its flow gives every data port one fixed cell beside its pin
+at both levels, puts the input limit into the views, aims the slew repair
+under the limit, keeps shift hold in the top's ECO without delay cells, and
+puts repeaters on the top's long nets behind kept port cells (*Port cells and
+slew margin, release 1.1* and *Release run of 1.1 (release-3)* in `runs/`).
+Release run release-3, a clean clone built from an empty folder at the flow
+of `3da3212` (every stage keyed on its inputs' content), signed off the
+partition (SIGNOFF PASS, 27 checks; `signoff run --release`, 29 checks). Its
+top has been signed off three times: passes 1 and 2 failed on signal slew
+alone (two pins each, 341 to 398 ps against 320, on nets behind kept port
+cells), whose causes the flow now repairs; pass 3 (`3da3212`) was routing when this was written, and its result is not recorded here. The
+figures below are release 1.0's (release-1) unless a row names release-3.
+Release 1.0 was built from a clean checkout of `8bc2ce7` with SIGNOFF PASS
+on `wfm_channel` (27 checks) and on `bosten_wfm` (28 checks), every project
+check of `make checks` passing, and `signoff run --release` passing on both
+levels (*Bosten-WFM 1.0 release notes*, `doc/release_notes.rst`).
 
 ## Targets and measured results
 
 Layout figures come from release run release-1, the clean-checkout
-`make signoff` of `8bc2ce7` (`runs/release.rst`). Bench figures come from the
+`make signoff` of `8bc2ce7` (`runs/release.rst`), unless a row names release-3
+(`runs/release_1_1.rst`). Bench figures come from the
 function runs on the frozen RTL (`runs/bench.rst`). Power and IR figures rest
 on the fakeregfiles' typical-only models and are estimates.
 
@@ -41,9 +43,9 @@ on the fakeregfiles' typical-only models and are estimates.
 | Write latency at full rate | at most 16.49 ns | 12.32 ns | bench `+test=latency` |
 | Write latency at half rate | at most 24.49 ns | 19.5 ns | bench `+test=latency` |
 | Rate switch under traffic: no lost, reordered or duplicated flit, resume within 64 lclk | pass | passes | bench `+test=rate_switch` |
-| Setup at SS with 5% OCV, every mode | slack at least 0 | partition +25.3 ps; top +11.5 ps | release-1 |
-| Hold at every corner and mode | slack at least 0 | partition +8.6 ps; top +3.7 ps (FF); flat shift hold inside the partitions at least +8.9 ps (FF) | release-1 |
-| Slew on signal pins | at most 320 ps | partition 281.5 ps, 301.2 ps in release-2; top 319.7 ps at SS, and 60 partition input pins up to 432.1 ps that the views of release-1 left unchecked | release-1, release-2 |
+| Setup at SS with 5% OCV, every mode | slack at least 0 | partition +25.3 ps; top +11.5 ps; release-3: partition +25.7 ps, top +4.1 and +1.4 ps (passes 1 and 2) | release-1, release-3 |
+| Hold at every corner and mode | slack at least 0 | partition +8.6 ps; top +3.7 ps (FF); flat shift hold inside the partitions at least +8.9 ps (FF); release-3: partition +12.9 ps, top +1.1 and +5.9 ps (passes 1 and 2) | release-1, release-3 |
+| Slew on signal pins | at most 320 ps | partition 281.5 ps, 301.2 ps in release-2 and release-3; top 319.7 ps at SS, and 60 partition input pins up to 432.1 ps that the views of release-1 left unchecked; release-3's top missed on two pins in passes 1 (343.8 ps) and 2 (398.1 ps) | release-1, release-2, release-3 |
 | Clock slew at TT | at most 60 ps | top 34.4 ps | release-1 |
 | SLVT share | at most 32% | partition 21.7%, top 14.6%, whole design 18.9% | release-1 |
 | Utilization at RTL freeze | 54% | partition 54.9%, top 51.6% | release-1 (`make check-utilization`) |
@@ -59,8 +61,8 @@ on the fakeregfiles' typical-only models and are estimates.
 | Coverage, lines and branches | 90% | top 99.9% / 99.4%, partition 99.7% / 99.4% | `runs/bench.rst` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 20, partition 27 / 20 (26 / 20 by the top bench alone) | signoff-head-1, `runs/bench.rst` |
 | Cells | about 21,000 a partition, 17,000 top | 8,015 and 22,970 at synthesis (EPOCHS = 8) | release-1 |
-| Placed cells | about 101,000 in all; about 54,400 synthesized cells once the plan measured them (*Bosten-WFM plan*, Measured counts) | 11,697 a partition and 30,671 at the top, 77,459 in all; partition 11,773 in release-2 | release-1, release-2 |
-| Data port cells | one cell beside each data port's pin | partition: 677 ports, at most 4.24 um; top: 1,710 ports, at most 2.44 um (routed, before the ECO) | release-2 |
+| Placed cells | about 101,000 in all; about 54,400 synthesized cells once the plan measured them (*Bosten-WFM plan*, Measured counts) | 11,697 a partition and 30,671 at the top, 77,459 in all; partition 11,773 in release-2 and release-3, top 30,833 in release-3 pass 2 (77,925 in all) | release-1, release-2, release-3 |
+| Data port cells | one cell beside each data port's pin | partition: 677 ports, at most 4.24 um; top: 1,710 ports, at most 2.44 um (final database) | release-2, release-3 pass 2 |
 
 Rate switch figures for each channel and direction, and what the bench leaves
 out, are in *Bosten-WFM rate switch results* (`doc/rate_switch.rst`), and idle
@@ -96,8 +98,8 @@ Closed:
 - CI (`bash .ci/run`) passed from a clean clone with an empty HOME at
   `da0f211`, at `4cad334`, and with the new benches at `5f66559`,
   `b8da545` and `ea2ec3c` (7 steps, 0 failed each), whose flow scripts are
-  those of `8bc2ce7`, and at `3461f0d` and `5a59c6b` with the port cells of release 1.1
-  (7 steps, 0 failed each).
+  those of `8bc2ce7`, and at `3461f0d` and `5a59c6b` with the port cells of release 1.1, and at
+  `3da3212` with release-3's flow (7 steps, 0 failed each).
 - Mutant survivor 10 is proved harmless outside resets (`make proofs`).
 - Mutant survivors 17 and 92 are killed: 92 by the top bench's marker-order
   check, 17 by the partition bench (`tb/wfm_chan_tb.sv`, an extra bench of the
@@ -105,18 +107,29 @@ Closed:
   (*Testbench on the RTL*, section Survivors after release 1.0).
 
 Open:
-- Release 1.1. The top of release-2 has no final database: after the ECO's
-  flavour swaps (+3.1 ps setup at SS, +0.9 ps hold at FF on its own
-  extraction), two shift scan inputs in `u_dispatch` got a hold delay cell,
-  and the router's rerun of the whole top from pass 0 stayed at 2,942
-  violations (M1 and M2 spacing) after five passes, restarting once for a pool
-  free-list pin without an access point, as on run top-16. The top's
-  sign-off, `make checks`, its hand-off views, the report excerpts in `runs/`
-  (still top-10's) and the 1.1 release notes are therefore not done.
+- Release 1.1. Release-3's top failed sign-off twice on signal slew alone
+  (pass 1: `u_chan2/scan_in[2]` and `[0]` at 343.8 and 341.5 ps; pass 2: the
+  top's `scan_out[11]` and `[10]` port cells' inputs at 398.1 and 385.9 ps,
+  against 320 ps). Both were nets behind kept port cells or from a
+  partition's output to a port cell, which the flow now gives repeaters
+  before global routing. Pass 3 was not judged when this was written, and, the hand-off
+  views with their 40-session read-back, `signoff run --release` on the top
+  and the 1.1 release notes wait for a top that signs off. The report
+  excerpts in `runs/reports` are release-3 pass 2's.
+- Top setup margin. Release-3's top closed setup at +4.1 and +1.4 ps
+  (passes 1 and 2) against release-1's +11.5 ps: the worst path enters at
+  `rel_valid`, whose port cell, a BUFx2 kept from repair, drives the two
+  loads that the port drove before, and the ECO stops at 0 ps.
+- The ECO's detailed route on a routed top (a delay cell or slew repeater)
+  did not settle on release-2 and was stopped on release-3's ECO trial. The
+  flow now avoids it (shift hold by flavour and clock-buffer swaps, slew
+  repeaters before global routing), but a miss that needs a new cell after
+  routing would meet it again.
 - The read-back of release-1's hand-off views (handoff-3) fails 3 of 20
   sessions on the partition and 4 of 20 on the top, all optimistic: the
   first cell of each failing input was a hold buffer or a port buffer 43 to
-  79 um from its pin. Release-2's partition views pass all 20 sessions (handoff-6). Its worst
+  79 um from its pin. Release-2's partition views, which release-3 repeats,
+  pass all 20 sessions (handoff-6). Its worst
   input hold difference, +9.75 ps at SS, is the edge of the budgets' driving
   cell at the `fclk` port, which an ideal-edge arc leaves out. Writing that
   edge into the views moved setup out of the bounds instead (trial
@@ -124,7 +137,7 @@ Open:
 - Slew margin. The partition's worst slew rose from 281.5 to 301.2 ps in
   release-2 although its repair now aims at 240 ps, 18.8 ps under the limit
   against the 77 ps that *Bosten-WFM plan*, section Slew margin, derives. The
-  top's margin is not shown, since release-2's top has no sign-off. Release
+  top's margin is shown by release-3's sign-off passes (above). Release
   1.0's top had 60 partition input pins between 320 and 432 ps that its
   views did not check. The views now carry the limit.
 - Mutant survivors 7 and 9 are neither killed nor equivalent. Formal runs
