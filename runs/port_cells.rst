@@ -271,7 +271,7 @@ release-2 exactly.
      - ``wfm_channel``, release-1
      - ``wfm_channel``, release-2 and release-3
      - ``bosten_wfm``, release-1
-     - ``bosten_wfm``, release-3 pass 2
+     - ``bosten_wfm``, release-3 pass 3
    * - Hand-off sessions outside the read-back bounds
      - 3 of 20 (handoff-3)
      - 0 of 20 (handoff-6, against release-1's top views)
@@ -291,22 +291,22 @@ release-2 exactly.
      - 281.5 ps
      - 301.2 ps (``u_framer/_4050_/A1``)
      - 319.7 ps, and 432.1 ps unchecked at partition inputs
-     - 398.1 ps (``output1693/A``), and 385.9 ps: two pins over the limit
+     - 333.7 ps (``u_pool/_19350_/C``; 28 pins over the limit, and 44 at FF up to 368.6 ps)
    * - Setup at SS / hold at FF, sign-off
      - +25.3 / +8.6 ps
      - +25.7 / +12.9 ps
      - +11.5 / +3.7 ps
-     - +1.4 / +5.9 ps
+     - +0.2 / +4.5 ps
    * - Placed cells, cell area
      - 11,697, 1,632.6 um2
      - 11,773, 1,637.7 um2
      - 30,671, 4,534.2 um2
-     - 30,833, 4,604.5 um2
+     - 30,837, 4,604.9 um2
    * - Clock skew, sign-off (limit 80 ps)
      - 76.3 ps
      - 79.0 ps
      - 72.7 ps
-     - 79.4 ps
+     - 75.1 ps
 
 The partition's worst slew rose by 19.7 ps although its repair now aims at
 240 ps. The worst pin is a load of the framer's 49-fanout net, whose
@@ -314,11 +314,12 @@ extracted slew the global-route estimate reads far lower (section Slew).
 That margin, 18.8 ps, is below the 77 ps that the plan derives, so the slew
 item is met only in part at the partition.
 
-The top's setup margin fell from +11.5 to +4.1 and +1.4 ps in release-3's
-sign-off passes 1 and 2. Its worst path at
+The top's setup margin fell from +11.5 to +4.1, +1.4 and +0.2 ps in
+release-3's sign-off passes 1 to 3. Pass 2's worst path at
 SS is an input port's (``rel_valid`` into ``u_release``'s total), and its port
 cell, a BUFx2 kept from repair, now drives the two loads that the port drove
-before: 40.8 ps of the path in release-3 pass 2. The ECO closes setup to
+before: 40.8 ps of the path in release-3 pass 2. Pass 3's worst path lies
+inside ``u_retire``. The ECO closes setup to
 zero and no further (a target of 0 ps), so the margin left is what the
 swaps leave.
 

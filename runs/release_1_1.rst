@@ -66,9 +66,15 @@ routing and ECO then ran four times, and sign-off three times (passes 1 to 3).
        +1.4 ps, hold +5.9 ps
    * - 3
      - ``3da3212``
-     - running when this record was written
-     -
-     -
+     - 12,993, 2,014, 1,592, 57, 3, 3, 10, 0, with 10 repeaters (the 6 of
+       pass 2 and 4 on ``u_chan0``'s ``scan_out`` nets to the top's port
+       cells)
+     - one hold swap, one shift swap; +0.2 ps setup, +4.5 ps hold; 45 pins
+       over the 300 ps target at SS and 44 at FF with no driver left to swap
+     - SIGNOFF FAIL, electrical alone: 28 pins over 320 ps at SS, 32 at TT
+       and 44 at FF, all loads of one net, ``u_pool/net4760`` (worst
+       ``u_pool/_19350_/C``, 333.7 ps at SS, 368.6 ps at FF); setup +0.2 ps,
+       hold +4.5 ps, clock skew 75.1 ps, 30,837 placed cells
 
 The ECO trial showed what release-2 had met: the full mode's session of the ECO does
 not time scan inputs, and the tree stage's shift repair works on estimated
@@ -91,7 +97,27 @@ cell, 141 um long, which the placement estimate read at 221 to 225 ps and
 sign-off at 386 to 398 ps. The hook now gives such nets over 120 um repeaters
 as well (run port-rep-test-2).
 
-Not run yet on release-3's top: ``make checks``, ``make handoff`` and
-``make check-handoff``, and ``signoff run --release``. The partition's
-``make checks`` targets ran in part on pass 2's top while pass 3 was being
-prepared, and were stopped; they do not count.
+Pass 3's slew misses are new in that pass: ``u_pool/net4760`` is a placement
+buffer's net (``u_pool/place4769``, BUFx10 in SL) with 68 loads, 18.5 fF of
+wire and 7.5 kOhm of resistance over 217 segments in the final stage's SPEF.
+Its driver's own edge is 41.7 ps; the loads read 330 to 369 ps, worse at FF
+than at SS. Its route changed with the repeaters of pass 3, and the ECO can
+only swap flavours, which leaves nothing to try on an SL driver. The cause of
+the route's resistance (the layers it took) was not traced in this run, and
+no fix was tried.
+
+Passes 1 to 3 moved the worst setup from release-1's +11.5 ps to +4.1, +1.4
+and +0.2 ps. The ECO closes setup to 0 ps and stops (its target), and what it
+leaves depends on the route. Pass 2's worst path enters at ``rel_valid``,
+whose port cell, a BUFx2 kept from repair, drives the port's two loads
+(40.8 ps of the path); pass 3's is ``u_retire/in_flight[3]`` into
+``u_retire/mask_q[6][3]``.
+
+Not run on release-3's top, because no pass signed off: ``make checks``,
+``make handoff`` and ``make check-handoff`` (the 40-session read-back), and
+``signoff run --release``. The floorplan and scan rule check passed on pass
+3's final database (``make check-floorplan-final-top``: 1,710 ports, farthest
+port cell 2.44 um). The partition's ``make checks`` targets ran in part on
+pass 2's top and were stopped; they do not count. The report excerpts in
+``runs/reports`` are pass 3's, and the top's routed picture in ``runs/img``
+is pass 3's.

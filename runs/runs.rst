@@ -941,6 +941,16 @@ route. DRC is that of the detailed router, and is empty before routing.
      - 0
      - 4,604.5 um2
      - ``release_1_1.rst``
+   * - release-3 pass 3
+     - ``bosten_wfm``
+     - routing again at ``3da3212`` with 10 port repeaters (8 passes to 0), ECO, final, sign-off: SIGNOFF FAIL on electrical alone (44 loads of ``u_pool/net4760`` over 320 ps at FF, up to 368.6 ps)
+     - +0.2
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 4,604.9 um2
+     - ``release_1_1.rst``
    * - release-2
      - both
      - clean clone, ``make signoff`` at the flow of ``f370b7c`` (8 threads; partition at ``e8fa381``'s content, equal for the partition): ``wfm_channel`` SIGNOFF PASS (27 checks); ``bosten_wfm`` routed to 0 violations, ECO swaps to +3.1 / +0.9 ps on its own extraction, then the router's rerun for two hold delay cells stayed at 2,942 violations after five passes and the run was stopped before the final stage

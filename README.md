@@ -8,7 +8,7 @@ built in ASAP7 with OpenROAD-flow-scripts at a 1.06 GHz fabric clock: a top
 level (`bosten_wfm`) over four copies of a hardened channel partition
 (`wfm_channel`), in three modes (`full`, `half`, `shift`).
 
-![routed top, release run release-3 pass 2](runs/img/bosten_wfm_routed_small.png)
+![routed top, release run release-3 pass 3](runs/img/bosten_wfm_routed_small.png)
 
 **Status: signed off at `8bc2ce7` (release 1.0). Release 1.1 is not
 released yet.** Its flow gives every data port one fixed cell beside its pin
@@ -19,9 +19,12 @@ slew margin, release 1.1* and *Release run of 1.1 (release-3)* in `runs/`).
 Release run release-3, a clean clone built from an empty folder at the flow
 of `3da3212` (every stage keyed on its inputs' content), signed off the
 partition (SIGNOFF PASS, 27 checks; `signoff run --release`, 29 checks). Its
-top has been signed off three times: passes 1 and 2 failed on signal slew
-alone (two pins each, 341 to 398 ps against 320, on nets behind kept port
-cells), whose causes the flow now repairs; pass 3 (`3da3212`) was routing when this was written, and its result is not recorded here. The
+top has been judged three times, and each pass failed on signal slew
+alone: passes 1 and 2 on two pins each (341 to 398 ps against 320, nets
+behind kept port cells, which the flow now gives repeaters), and pass 3
+(`3da3212`) on the 44 loads of one resistive net in `u_pool` (up to 368.6 ps
+at FF). Every other check of the sign-off passed in pass 3, setup at +0.2 ps
+and hold at +4.5 ps. The
 figures below are release 1.0's (release-1) unless a row names release-3.
 Release 1.0 was built from a clean checkout of `8bc2ce7` with SIGNOFF PASS
 on `wfm_channel` (27 checks) and on `bosten_wfm` (28 checks), every project
@@ -43,9 +46,9 @@ on the fakeregfiles' typical-only models and are estimates.
 | Write latency at full rate | at most 16.49 ns | 12.32 ns | bench `+test=latency` |
 | Write latency at half rate | at most 24.49 ns | 19.5 ns | bench `+test=latency` |
 | Rate switch under traffic: no lost, reordered or duplicated flit, resume within 64 lclk | pass | passes | bench `+test=rate_switch` |
-| Setup at SS with 5% OCV, every mode | slack at least 0 | partition +25.3 ps; top +11.5 ps; release-3: partition +25.7 ps, top +4.1 and +1.4 ps (passes 1 and 2) | release-1, release-3 |
-| Hold at every corner and mode | slack at least 0 | partition +8.6 ps; top +3.7 ps (FF); flat shift hold inside the partitions at least +8.9 ps (FF); release-3: partition +12.9 ps, top +1.1 and +5.9 ps (passes 1 and 2) | release-1, release-3 |
-| Slew on signal pins | at most 320 ps | partition 281.5 ps, 301.2 ps in release-2 and release-3; top 319.7 ps at SS, and 60 partition input pins up to 432.1 ps that the views of release-1 left unchecked; release-3's top missed on two pins in passes 1 (343.8 ps) and 2 (398.1 ps) | release-1, release-2, release-3 |
+| Setup at SS with 5% OCV, every mode | slack at least 0 | partition +25.3 ps; top +11.5 ps; release-3: partition +25.7 ps, top +4.1, +1.4 and +0.2 ps (passes 1 to 3) | release-1, release-3 |
+| Hold at every corner and mode | slack at least 0 | partition +8.6 ps; top +3.7 ps (FF); flat shift hold inside the partitions at least +8.9 ps (FF); release-3: partition +12.9 ps, top +1.1, +5.9 and +4.5 ps (passes 1 to 3) | release-1, release-3 |
+| Slew on signal pins | at most 320 ps | partition 281.5 ps, 301.2 ps in release-2 and release-3; top 319.7 ps at SS, and 60 partition input pins up to 432.1 ps that the views of release-1 left unchecked; release-3's top missed on two pins in passes 1 (343.8 ps) and 2 (398.1 ps), and on 44 loads of one net in pass 3 (368.6 ps at FF) | release-1, release-2, release-3 |
 | Clock slew at TT | at most 60 ps | top 34.4 ps | release-1 |
 | SLVT share | at most 32% | partition 21.7%, top 14.6%, whole design 18.9% | release-1 |
 | Utilization at RTL freeze | 54% | partition 54.9%, top 51.6% | release-1 (`make check-utilization`) |
@@ -61,8 +64,8 @@ on the fakeregfiles' typical-only models and are estimates.
 | Coverage, lines and branches | 90% | top 99.9% / 99.4%, partition 99.7% / 99.4% | `runs/bench.rst` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 20, partition 27 / 20 (26 / 20 by the top bench alone) | signoff-head-1, `runs/bench.rst` |
 | Cells | about 21,000 a partition, 17,000 top | 8,015 and 22,970 at synthesis (EPOCHS = 8) | release-1 |
-| Placed cells | about 101,000 in all; about 54,400 synthesized cells once the plan measured them (*Bosten-WFM plan*, Measured counts) | 11,697 a partition and 30,671 at the top, 77,459 in all; partition 11,773 in release-2 and release-3, top 30,833 in release-3 pass 2 (77,925 in all) | release-1, release-2, release-3 |
-| Data port cells | one cell beside each data port's pin | partition: 677 ports, at most 4.24 um; top: 1,710 ports, at most 2.44 um (final database) | release-2, release-3 pass 2 |
+| Placed cells | about 101,000 in all; about 54,400 synthesized cells once the plan measured them (*Bosten-WFM plan*, Measured counts) | 11,697 a partition and 30,671 at the top, 77,459 in all; partition 11,773 in release-2 and release-3, top 30,837 in release-3 pass 3 (77,929 in all) | release-1, release-2, release-3 |
+| Data port cells | one cell beside each data port's pin | partition: 677 ports, at most 4.24 um; top: 1,710 ports, at most 2.44 um (final database) | release-2, release-3 pass 3 |
 
 Rate switch figures for each channel and direction, and what the bench leaves
 out, are in *Bosten-WFM rate switch results* (`doc/rate_switch.rst`), and idle
@@ -107,17 +110,21 @@ Closed:
   (*Testbench on the RTL*, section Survivors after release 1.0).
 
 Open:
-- Release 1.1. Release-3's top failed sign-off twice on signal slew alone
-  (pass 1: `u_chan2/scan_in[2]` and `[0]` at 343.8 and 341.5 ps; pass 2: the
-  top's `scan_out[11]` and `[10]` port cells' inputs at 398.1 and 385.9 ps,
-  against 320 ps). Both were nets behind kept port cells or from a
-  partition's output to a port cell, which the flow now gives repeaters
-  before global routing. Pass 3 was not judged when this was written, and, the hand-off
+- Release 1.1. Release-3's top failed sign-off in all three passes, on
+  signal slew alone (limit 320 ps). Pass 1: `u_chan2/scan_in[2]` and `[0]`
+  at 343.8 and 341.5 ps; pass 2: the top's `scan_out[11]` and `[10]` port
+  cells' inputs at 398.1 and 385.9 ps. Both were nets behind kept port cells
+  or from a partition's output to a port cell, which the flow now gives
+  repeaters before global routing. Pass 3 (`3da3212`): the 44 loads of
+  `u_pool/net4760` (a BUFx10 SL placement buffer's net with 68 loads, 18.5 fF
+  and 7.5 kOhm of routed wire; 333.7 ps at SS, 368.6 ps at FF), which its
+  route made resistive and which the ECO, swapping flavours only, cannot
+  mend; the cause of that route was not traced. `make checks`, the hand-off
   views with their 40-session read-back, `signoff run --release` on the top
   and the 1.1 release notes wait for a top that signs off. The report
-  excerpts in `runs/reports` are release-3 pass 2's.
-- Top setup margin. Release-3's top closed setup at +4.1 and +1.4 ps
-  (passes 1 and 2) against release-1's +11.5 ps: the worst path enters at
+  excerpts in `runs/reports` are release-3 pass 3's.
+- Top setup margin. Release-3's top closed setup at +4.1, +1.4 and +0.2 ps
+  (passes 1 to 3) against release-1's +11.5 ps. Pass 2's worst path enters at
   `rel_valid`, whose port cell, a BUFx2 kept from repair, drives the two
   loads that the port drove before, and the ECO stops at 0 ps.
 - The ECO's detailed route on a routed top (a delay cell or slew repeater)
