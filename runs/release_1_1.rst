@@ -103,8 +103,14 @@ wire and 7.5 kOhm of resistance over 217 segments in the final stage's SPEF.
 Its driver's own edge is 41.7 ps; the loads read 330 to 369 ps, worse at FF
 than at SS. Its route changed with the repeaters of pass 3, and the ECO can
 only swap flavours, which leaves nothing to try on an SL driver. The cause of
-the route's resistance (the layers it took) was not traced in this run, and
-no fix was tried.
+the route's resistance was traced only this far: the final DEF gives the net
+41.2 um of wire on M2, 48.5 um on M3 and 13.8 um on M4, and the placement
+estimate on the tree's database reads its loads at 173.6 ps, about half of
+what sign-off reads; the plan's slew margin (77 ps at the 99th percentile of
+the estimate's shortfall) does not cover such a net. One trial, a fanout
+limit of 32 for a repair before global routing (run fanout-test-1), split 138
+nets and took the estimated worst setup from -15.9 to -241.6 ps, so it was
+not kept and pass 3 was not routed again.
 
 Passes 1 to 3 moved the worst setup from release-1's +11.5 ps to +4.1, +1.4
 and +0.2 ps. The ECO closes setup to 0 ps and stops (its target), and what it

@@ -1061,6 +1061,16 @@ route. DRC is that of the detailed router, and is empty before routing.
      -
      -
      - this table
+   * - fanout-test-1
+     - ``bosten_wfm``
+     - trial, not kept: ``set_max_fanout 32`` and one ``repair_design`` in the pre-route hook, on a copy of release-3's tree database (8 threads): 138 nets over 32 loads split by 259 buffers and 195 cells resized; worst setup by the placement estimate -241.6 ps against -15.9 ps without the limit. The same database reads ``u_pool/net4760``'s loads at 173.6 ps by the placement estimate, where pass 3's sign-off read 333.7 ps at SS and 368.6 ps at FF
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_1.rst``
    * - pre-resize-compare
      - ``bosten_wfm``
      - the top's pre-resize hook with and without the lift of port buffers into the strip, on release-2's global placement: the written DEFs are identical
