@@ -97,7 +97,7 @@ Closed:
   floorplan and scan rule check in CI (the partition's global placement) and
   in `make checks` (both final databases). The check fails on release-1's
   layouts (966 faults in the partition, 2,039 at the top) and passes on
-  release-2's.
+  release-2's and on release-3's final databases (pass 3 at the top).
 - CI (`bash .ci/run`) passed from a clean clone with an empty HOME at
   `da0f211`, at `4cad334`, and with the new benches at `5f66559`,
   `b8da545` and `ea2ec3c` (7 steps, 0 failed each), whose flow scripts are
