@@ -112,6 +112,13 @@ limit of 32 for a repair before global routing (run fanout-test-1), split 138
 nets and took the estimated worst setup from -15.9 to -241.6 ps, so it was
 not kept and pass 3 was not routed again.
 
+Among all of pass 3's nets (its final database and SPEF, full mode, every
+corner), ``u_pool/net4760`` stands alone: the next worst is ``net1231``, a
+port cell's single load, at 311.8 ps, and 70 nets lie over 260 ps, most of
+them ``pool_rd_beat`` and ``in_data`` inputs into the partitions driven by
+INVx1 and INVx2 cells. The top's slew margin is therefore 8 ps or less on its
+second worst net, against the 20 ps that the ECO's target of 300 ps aims at.
+
 Passes 1 to 3 moved the worst setup from release-1's +11.5 ps to +4.1, +1.4
 and +0.2 ps. The ECO closes setup to 0 ps and stops (its target), and what it
 leaves depends on the route. Pass 2's worst path enters at ``rel_valid``,
