@@ -110,7 +110,10 @@ what sign-off reads; the plan's slew margin (77 ps at the 99th percentile of
 the estimate's shortfall) does not cover such a net. One trial, a fanout
 limit of 32 for a repair before global routing (run fanout-test-1), split 138
 nets and took the estimated worst setup from -15.9 to -241.6 ps, so it was
-not kept and pass 3 was not routed again.
+not kept. A limit of 64 (run fanout-test-2) left the estimated setup as it
+was, but moved 64 of the net's loads behind a new, weaker BUFx4, whose
+estimate (238.8 ps) was worse than before, so it was not kept either, and
+pass 3 was not routed again.
 
 Among all of pass 3's nets (its final database and SPEF, full mode, every
 corner), ``u_pool/net4760`` stands alone: the next worst is ``net1231``, a

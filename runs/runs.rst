@@ -1071,6 +1071,16 @@ route. DRC is that of the detailed router, and is empty before routing.
      -
      -
      - ``release_1_1.rst``
+   * - fanout-test-2
+     - ``bosten_wfm``
+     - trial, not kept: the same with a limit of 64 (8 threads): 11 nets split by 20 buffers, estimated worst setup unchanged (-15.9 ps); but ``u_pool/net4760``'s loads went behind a new BUFx4 in R with 64 of them, read at 238.8 ps by the placement estimate against 173.6 ps before
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_1.rst``
    * - pre-resize-compare
      - ``bosten_wfm``
      - the top's pre-resize hook with and without the lift of port buffers into the strip, on release-2's global placement: the written DEFs are identical
