@@ -1081,6 +1081,46 @@ route. DRC is that of the detailed router, and is empty before routing.
      -
      -
      - ``release_1_1.rst``
+   * - eco-test-4
+     - ``bosten_wfm``
+     - ``eco_vt.tcl`` of ``ee3183e`` and of the next commit, whose clock-buffer lookup is shared by the setup, hold and shift clock rounds, side by side on copies of release-3's first routed top (4 threads each): the two ECO reports are identical (both kinds of clock round swapped two buffers each)
+     -
+     -
+     -
+     -
+     -
+     -
+     - this table
+   * - port-rep-test-3
+     - ``bosten_wfm``
+     - the pre-route hook of ``ee3183e`` and of the next commit on a copy of release-3's tree database with a 60 um span, to force chains (4 threads): the old hook warned ``pin 'port_rep_0/A' not found`` and placed only the first repeater of each chain while reporting 26; the new one placed all 26. At the default span both give the same 10 repeaters and slews
+     -
+     -
+     -
+     -
+     -
+     -
+     - this table
+   * - handoff-7
+     - ``wfm_channel``
+     - ``make handoff-chan`` and ``make check-handoff-chan`` on release-3's partition before the top had views (2 threads): the views were written; the 9 view sessions of the read-back stopped on the missing top Liberty and the netlist sessions passed, so the read-back does not count
+     -
+     -
+     -
+     -
+     -
+     -
+     - this table
+   * - checks-stopped
+     - both
+     - ``make checks`` in release-3's clone on pass 2's top, stopped when pass 2 failed sign-off: the passes it printed (partition floorplan rules and flat timing, utilization, channels) do not count
+     -
+     -
+     -
+     -
+     -
+     -
+     - this table
    * - pre-resize-compare
      - ``bosten_wfm``
      - the top's pre-resize hook with and without the lift of port buffers into the strip, on release-2's global placement: the written DEFs are identical

@@ -98,7 +98,6 @@ proc wfm_port_repeaters { } {
       }
       lassign [$iterm getAvgXY] found px py
       set far 0.0
-      set loads {}
       foreach load [$net getITerms] {
         if { [$load getInst] eq $inst } {
           continue
@@ -144,10 +143,13 @@ proc wfm_port_repeaters { } {
       set f [expr { double($i) / ($count + 1) }]
       set x [expr { ($x0 + $f * ($x1 - $x0)) / $micron }]
       set y [expr { ($y0 + $f * ($y1 - $y0)) / $micron }]
-      set buffer port_rep_${added}
       insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
-        -buffer_name $buffer -net_name port_rep_net_${added}
-      set pins [get_pins $buffer/A]
+        -buffer_name port_rep_${added} -net_name port_rep_net_${added}
+      # insert_buffer appends a number to the name given, so the new
+      # repeater is found as the driver of the loads it took
+      set repeater [get_cells -of_objects [get_pins -of_objects \
+        [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]
+      set pins [get_pins -of_objects $repeater -filter "direction == input"]
       incr added
     }
     puts [format "port repeaters: %s, %.1f ps at a load, %.0f um, %d repeaters" $name $worst $length $count]

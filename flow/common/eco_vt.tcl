@@ -280,6 +280,23 @@ set swapped_fast [eco_data_rounds setup]
 proc eco_clock_buffers { clock_pin } {
   return [lmap inst [wfm_clock_chain [sta::sta_to_db_pin $clock_pin]] { $inst getName }]
 }
+# The same for the register that PIN belongs to; none for a port or a cell
+# without a clock pin
+proc eco_register_clock_buffers { pin } {
+  if { [catch { get_cells -of_objects $pin } register] || $register eq "" } {
+    return {}
+  }
+  set clock_pin ""
+  foreach other [get_pins -of_objects $register] {
+    if { [get_property $other is_clock] } {
+      set clock_pin $other
+    }
+  }
+  if { $clock_pin eq "" } {
+    return {}
+  }
+  return [eco_clock_buffers $clock_pin]
+}
 
 # Rounds of clock-buffer swaps on the worst path of one check: for setup,
 # launch side faster and capture side slower, judged at the slow corner; for
@@ -303,19 +320,7 @@ proc eco_clock_rounds { kind } {
     }
     set candidates {}
     foreach {pin direction} [list [get_property $path startpoint] launch [get_property $path endpoint] capture] {
-      set clock_pin ""
-      if { [catch { get_cells -of_objects $pin } register] || $register eq "" } {
-        continue
-      }
-      foreach other [get_pins -of_objects $register] {
-        if { [get_property $other is_clock] } {
-          set clock_pin $other
-        }
-      }
-      if { $clock_pin eq "" } {
-        continue
-      }
-      foreach inst_name [eco_clock_buffers $clock_pin] {
+      foreach inst_name [eco_register_clock_buffers $pin] {
         lappend candidates $inst_name $direction
       }
     }
@@ -460,13 +465,14 @@ incr swapped_slow [eco_shift_rounds]
 
 # Shift hold misses that no data cell can close, by the capture register's
 # clock: the worst endpoint's buffers up to the nearest clock gate, nearest
-# first, one step faster one at a time. A swap stays only if a shift session finds the worst
-# shift hold slack higher, and this session finds the full mode's worst setup
-# at SS and hold at FF no lower than zero or their value before. The rounds
-# aim at WFM_ECO_SHIFT_CLOCK_TARGET ps, a little above zero, since the last
-# swap that a round keeps may leave the worst path only just over it. On
-# release-3's top, scan_in[3] reached u_dispatch's g_rep[2].rep_data_q[83]
-# SI pin at -2.2 ps through its port cell and two hold buffers, R already.
+# first, one step faster one at a time. A swap stays only if a shift session
+# finds the worst shift hold slack higher, and this session finds the full
+# mode's worst setup at SS and hold at FF no lower than zero or their value
+# before. The rounds aim at WFM_ECO_SHIFT_CLOCK_TARGET ps, a little above
+# zero, since the last swap that a round keeps may leave the worst path only
+# just over it. On release-3's top, scan_in[3] reached u_dispatch's
+# g_rep[2].rep_data_q[83] SI pin at -2.2 ps through its port cell and two
+# hold buffers, R already.
 proc eco_shift_worst { ends limit } {
   if { [dict size $ends] == 0 } {
     return $limit
@@ -497,13 +503,8 @@ proc eco_shift_clock_rounds { } {
         record "eco_vt: shift clock round $round, $name at $slack ps is a port, left alone"
         continue
       }
-      set register [get_cells -of_objects $pin]
-      foreach other [get_pins -of_objects $register] {
-        if { [get_property $other is_clock] } {
-          foreach inst_name [eco_clock_buffers $other] {
-            lappend candidates $inst_name $name
-          }
-        }
+      foreach inst_name [eco_register_clock_buffers $pin] {
+        lappend candidates $inst_name $name
       }
     }
     set improved 0
