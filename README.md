@@ -123,6 +123,13 @@ Open:
   views with their 40-session read-back, `signoff run --release` on the top
   and the 1.1 release notes wait for a top that signs off. The report
   excerpts in `runs/reports` are release-3 pass 3's.
+- The flow at `b4f297b` differs from release-3's (`3da3212`) in two top
+  scripts: the ECO's clock rounds share one lookup (its report on
+  release-3's first routed top is identical, run eco-test-4), and the
+  pre-route hook now builds chains of more than one repeater, which
+  release-3's 120 um span never needed (port-rep-test-3). A rebuild at
+  `b4f297b` therefore reruns the top's routing and later stages; release-3's
+  figures were not made with it.
 - Top setup margin. Release-3's top closed setup at +4.1, +1.4 and +0.2 ps
   (passes 1 to 3) against release-1's +11.5 ps. Pass 2's worst path enters at
   `rel_valid`, whose port cell, a BUFx2 kept from repair, drives the two
