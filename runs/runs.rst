@@ -1255,6 +1255,12 @@ Function checks (``signoff run --only lock,design,bench,coverage,mutants``):
      - pass
      - 27 of 30 / 20 of 20, pass (survivors 7, 9, 10)
      - this table
+   * - ci-b4f297b
+     - both
+     - ``bash .ci/run`` from a clean clone of ``b4f297b`` with an empty HOME (4 threads): 7 steps, 0 failed, about 20 min
+     - pass (CI's coverage step)
+     - pass (CI's mutant step)
+     - README
    * - ci-3da3212
      - both
      - ``bash .ci/run`` from a clean clone of ``3da3212`` with an empty HOME (4 threads): 7 steps, 0 failed, about 21 min
