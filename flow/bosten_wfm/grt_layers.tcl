@@ -4,6 +4,16 @@
 # and the router asked for 22% in place of the platform's 25% reduction.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.22
 
+# Legalise the rows after new cells, and connect their supplies
+proc wfm_legalise { } {
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  source $::env(WFM_ROOT)/flow/common/supply_tie.tcl
+  wfm_global_connect
+}
+
 # Repeaters behind the input port cells
 # repair_design leaves a net alone when its driver is kept from repair, so the
 # nets that the input port cells (flow/common/port_cells.tcl) drive are never
@@ -17,7 +27,10 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # first, of WFM_PORT_REPEATER_CELL (BUFx4_ASAP7_75t_R unless set), and the
 # rows are legalised before the global route. A span of 120 um keeps each
 # stretch near 24 fF of wire, which a BUFx2 drives well under the target.
-proc wfm_port_repeaters { } {
+# The procedure reads slews from the placement estimate here, and from a trial
+# global route's parasitics in the slew repair below, with that repair's
+# target; legalise 0 leaves the rows to the caller.
+proc wfm_port_repeaters { parasitics target legalise } {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set span 120.0
@@ -28,8 +41,9 @@ proc wfm_port_repeaters { } {
   if { [env_var_exists_and_non_empty WFM_PORT_REPEATER_CELL] } {
     set cell $::env(WFM_PORT_REPEATER_CELL)
   }
-  set target [expr { 320.0 * (1.0 - $::env(SLEW_MARGIN) / 100.0) }]
-  estimate_parasitics -placement
+  if { $parasitics eq "placement" } {
+    estimate_parasitics -placement
+  }
   set plans {}
   foreach inst [$block getInsts] {
     if { ![$inst isDoNotTouch] || ![regexp {^BUF} [[$inst getMaster] getName]] } {
@@ -154,15 +168,104 @@ proc wfm_port_repeaters { } {
     }
     puts [format "port repeaters: %s, %.1f ps at a load, %.0f um, %d repeaters" $name $worst $length $count]
   }
-  if { $added > 0 } {
-    set_placement_padding -global \
-      -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-      -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-    detailed_placement
-    source $::env(WFM_ROOT)/flow/common/supply_tie.tcl
-    wfm_global_connect
+  if { $added > 0 && $legalise } {
+    wfm_legalise
     estimate_parasitics -placement
   }
   puts "port repeaters: [llength $plans] nets, $added repeaters"
+  return $added
 }
-wfm_port_repeaters
+wfm_port_repeaters placement [expr { 320.0 * (1.0 - $::env(SLEW_MARGIN) / 100.0) }] 1
+
+# Slew repair on trial global routes
+# The placement estimate reads some of the top's long and wide nets at half of
+# what extraction gives: on release-3's third sign-off pass u_pool/net4760, a
+# placement buffer's net with 68 loads over 104 um, read 173.6 ps by that
+# estimate and 368.6 ps at sign-off, against the limit of 320 ps, and the
+# flavour swaps of the ECO cannot help an SL driver. The global route's own
+# parasitics read it at 309.8 ps. The flow's repair after global routing is
+# skipped at the top (flow/bosten_wfm/config.mk), since its incremental route
+# did not converge with the timing repair's buffers in the crowded top-left
+# corner. Here the whole design is routed globally, repair_design runs on
+# that route's parasitics (slew, capacitance and fanout only, no timing
+# repair), the nets behind kept input port cells that the same parasitics
+# read over the target get repeaters as above, the rows are legalised, and
+# this is done up to WFM_ROUTE_SLEW_ROUNDS times (3 unless set), since new nets are
+# estimated without a route until the next one. The flow's global route then
+# starts again from the repaired placement.
+# The target is the limit over the largest ratio of extraction to the global
+# route's estimate that pass 3 showed: over its 708 nets read above 150 ps at
+# sign-off (final SPEF, SS and FF, the ECO's flavour swaps included), the
+# 99th percentile of that ratio was 1.39 (1.61 at most, a port cell's single
+# load), so the target is 320 / 1.39 = 230 ps unless WFM_ROUTE_SLEW_TARGET is
+# set. Every net over the target is counted before and after each round.
+proc wfm_slew_census { target label } {
+  set over 0
+  set worst 0.0
+  set worst_net ""
+  foreach net [get_nets -hierarchical *] {
+    set counted 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if { $slew > $worst } {
+        set worst $slew
+        set worst_net [get_full_name $net]
+      }
+      if { $slew > $target && !$counted } {
+        incr over
+        set counted 1
+      }
+    }
+  }
+  puts [format "route slew repair: %s, %d nets over %.1f ps, worst %.1f ps on %s" \
+    $label $over $target $worst $worst_net]
+  return $over
+}
+
+proc wfm_route_slew_repair { } {
+  set target 230.0
+  if { [env_var_exists_and_non_empty WFM_ROUTE_SLEW_TARGET] } {
+    set target $::env(WFM_ROUTE_SLEW_TARGET)
+  }
+  set rounds 3
+  if { [env_var_exists_and_non_empty WFM_ROUTE_SLEW_ROUNDS] } {
+    set rounds $::env(WFM_ROUTE_SLEW_ROUNDS)
+  }
+  # repair_design's margin is a percentage of each pin's limit (320 ps)
+  set margin [expr { 100.0 * (1.0 - $target / 320.0) }]
+  if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_trial_$round.rpt \
+      {*}$::env(GLOBAL_ROUTE_ARGS)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+    set over [wfm_slew_census $target "round $round, trial route"]
+    if { $over == 0 } {
+      break
+    }
+    # Hold buffers keep their cells: on a trial at this target, repair_design
+    # sized the tree stage's weak hold buffers up for their slew and left a
+    # hold miss of 18.6 ps into an SRAM's write data
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { [$inst isDoNotTouch] } {
+        continue
+      }
+      if { [regexp {^HB} [[$inst getMaster] getName]] || [regexp {(^|/)hold[0-9]+$} [$inst getName]] } {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+    repair_design -verbose -slew_margin $margin -cap_margin $::env(CAP_MARGIN)
+    foreach inst $held {
+      $inst setDoNotTouch 0
+    }
+    puts "route slew repair: round $round, [llength $held] hold buffers kept from repair"
+    wfm_port_repeaters global_routing $target 0
+    wfm_legalise
+    check_placement -verbose
+  }
+}
+wfm_route_slew_repair
