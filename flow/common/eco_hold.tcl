@@ -38,7 +38,26 @@ foreach inst [$block getInsts] {
   }
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+# The routing capacity of the global route: only the layer adjustments of the
+# level's pre-route hook. The top's hook also repairs the unrouted design
+# before its global route (repeaters, and repair_design on trial global
+# routes); sourced whole on the routed database, it resized cells that the
+# ECO had locked and stopped legalisation (DPL-0033, release-3 pass 4).
+if { [env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL] } {
+  set hook [open $::env(PRE_GLOBAL_ROUTE_TCL)]
+  set adjustments 0
+  foreach line [split [read $hook] "\n"] {
+    if { [regexp {^set_global_routing_layer_adjustment } $line] } {
+      eval $line
+      incr adjustments
+    }
+  }
+  close $hook
+  if { $adjustments == 0 } {
+    error "eco_hold: no layer adjustment found in $::env(PRE_GLOBAL_ROUTE_TCL)"
+  }
+  record "eco_hold: $adjustments layer adjustments from [file tail $::env(PRE_GLOBAL_ROUTE_TCL)]"
+}
 global_route -start_incremental
 
 # Hold misses in every mode, each found in a session of its own
