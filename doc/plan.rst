@@ -1020,6 +1020,19 @@ placement keeps its 20% margin (256 ps). A margin that covers the 130 ps by
 which placement estimates fall short would aim at about 190 ps on every net of
 the crowded strip, and the ECO reads the real figure anyway.
 
+The ECO swaps flavours only, so a net whose driver is already in SL has no
+repair left after routing. Release-3's third sign-off pass failed on such a
+net (``u_pool/net4760``, 68 loads, 368.6 ps at FF, 173.6 ps by the placement
+estimate). The top therefore also repairs slew before its global route, on
+the parasitics of trial global routes (flow/bosten_wfm/grt_layers.tcl). On
+pass 3's nets read at 150 ps or more at sign-off (708 nets, SS and FF, the
+ECO's swaps included), extraction exceeded that estimate by 58.5 / 71.8 ps at
+the 95th / 99th percentile (64.6 / 78.5 ps on the 293 nets of 200 ps or
+more), and by a ratio of 1.31 / 1.39 (1.61 at most, on a port cell's single
+load). The repair aims at 320 / 1.39 = 230 ps (``WFM_ROUTE_SLEW_TARGET``), a
+margin of 90 ps, so that it covers the 99th percentile both as a ratio and as
+a difference. Hold buffers keep their cells in this repair.
+
 The partition's timing views give their input pins the kit's 320 ps limit.
 ``write_timing_model`` writes none, so release 1.0's top left 60 partition
 input pins between 320 and 432 ps that neither repair nor sign-off checked

@@ -29,7 +29,7 @@ Top
 The top's synthesis, floorplan, placement and tree ran once, at ``b283ba7``,
 and repeated release-2's tree exactly (fclk registers 486.2 to 602.4 ps at SS
 on estimates; fclk setup -15.9 ps and hold -20.6 ps at the tree stage). The
-routing and ECO then ran four times, and sign-off three times (passes 1 to 3).
+routing and ECO then ran five times, and sign-off four times (passes 1 to 4).
 
 .. list-table::
    :header-rows: 1
@@ -75,6 +75,21 @@ routing and ECO then ran four times, and sign-off three times (passes 1 to 3).
        and 44 at FF, all loads of one net, ``u_pool/net4760`` (worst
        ``u_pool/_19350_/C``, 333.7 ps at SS, 368.6 ps at FF); setup +0.2 ps,
        hold +4.5 ps, clock skew 75.1 ps, 30,837 placed cells
+   * - 4
+     - ``bf5fb40``, ECO of ``99052ed``
+     - 12,555, 1,966, 1,553, 60, 9, 5, 5, 10, 0, after three rounds of slew
+       repair on trial global routes (175 buffers, 19 cells resized)
+     - at ``bf5fb40`` the ECO's hold session sourced the whole pre-route
+       hook, whose slew repair resized cells that the ECO had locked, and
+       legalisation stopped (DPL-0033); at ``99052ed`` it takes only the
+       hook's layer adjustment. 16 cells faster for setup, 3 drivers faster
+       for slew (1 pin left over the 300 ps target at SS), 1 hold and 6
+       shift cells slower, 1 shift clock buffer faster, no delay cell;
+       +18.4 ps setup, +1.9 ps hold on its own extraction
+     - SIGNOFF PASS, 28 checks (not applicable: lock, frozen, antenna,
+       rebuilt, faults, record); setup +18.4 ps, hold +1.9 ps, clock skew
+       73.6 ps, worst signal slew 311.9 ps at SS (``u_chan0/scan_in[3]``),
+       272.3 ps at FF; 31,012 placed cells, 4,629.3 um2
 
 The ECO trial showed what release-2 had met: the full mode's session of the ECO does
 not time scan inputs, and the tree stage's shift repair works on estimated

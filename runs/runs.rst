@@ -1101,6 +1101,46 @@ route. DRC is that of the detailed router, and is empty before routing.
      -
      -
      - this table
+   * - route-slew-test-1
+     - ``bosten_wfm``
+     - trial: one round of ``repair_design`` on a trial global route's parasitics at a 20% margin (256 ps), then the flow's global route, on a copy of release-3's tree database (8 threads): 28 nets over 256 ps before the repair (worst 355.6 ps), 42 buffers in 23 nets and 12 cells resized; the flow's global route then read 14 nets over 256 ps (worst 300.3 ps). Release-3 pass 3's own global route read 26 nets over 256 ps, ``u_pool/net4760`` at 309.8 ps, setup -59.7 ps and hold +2.08 ps
+     - -22.2
+     - -35.2
+     - -0.3
+     - 0
+     -
+     -
+     - ``release_1_1.rst``
+   * - route-slew-test-2
+     - ``bosten_wfm``
+     - trial, not kept: two rounds at 230 ps: 81 nets over 230 ps before, 104 buffers; the flow's global route read 20 nets over 230 ps, 5 over 256 (worst 294.9 ps). Hold fell to -18.6 ps into an SRAM's write data, since the repair had sized the tree stage's weak hold buffers up
+     - -39.9
+     - -63.2
+     - -18.6
+     - 0
+     -
+     -
+     - ``release_1_1.rst``
+   * - route-slew-test-3
+     - ``bosten_wfm``
+     - trial, kept (the hook of ``bf5fb40``): three rounds at 230 ps with the 2,819 hold buffers kept from the repair: 81, 18 and 10 nets over 230 ps before each round, 175 buffers and 19 cells resized in all; the flow's global route read 14 nets over 230 ps and 6 over 256 (worst 290.6 ps, a scan_in repeater's net); the hook took 134 s
+     - -34.4
+     - -39.6
+     - +0.8
+     - 0
+     -
+     -
+     - ``release_1_1.rst``
+   * - handoff-8
+     - both
+     - trial read-back ahead of the release's own: ``make handoff`` and ``make check-handoff`` at ``bf5fb40`` (view scripts as at ``8bc2ce7``'s successors, 4 threads) on release-3's partition and on a copy of release-3 pass 3's final top (which failed sign-off on slew alone): all 20 partition sessions and all 20 top sessions within the bounds. Top, worst differences: setup -14.18 ps (``phy1_tx_data[12]``, full, SS), input hold +6.49 ps (``hwdata[0]``, SS); output hold by the view up to +198.7 ps optimistic (``rel_ready``, shift, SS), which the check bounds on the pessimistic side only
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_1.rst``
    * - handoff-7
      - ``wfm_channel``
      - ``make handoff-chan`` and ``make check-handoff-chan`` on release-3's partition before the top had views (2 threads): the views were written; the 9 view sessions of the read-back stopped on the missing top Liberty and the netlist sessions passed, so the read-back does not count
