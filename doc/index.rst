@@ -16,3 +16,4 @@ release covers.
    rate_switch
    idle_power
    release_notes
+   release_notes_1_1

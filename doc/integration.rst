@@ -88,7 +88,8 @@ Note the following limits of the Liberty views:
   Time hold at your registers behind the block's outputs with the netlist and
   SPEF, because by the view hold slack there is too large, by up to 108 ps on
   the partition (``chan_busy``) and 268 ps on the top in shift (run
-  handoff-1).
+  handoff-1); release-3's top views read 191.2 ps too large at ``rel_ready``
+  in shift at SS (run handoff-9).
 * The views agree with the netlist within 10 ps on the optimistic side and
   25 ps on the pessimistic side at almost every port. The read-back of
   handoff-3 in the run records lists the ports that lie outside. A Liberty
@@ -96,8 +97,11 @@ Note the following limits of the Liberty views:
   is long comes out a few ps optimistic for input hold (the partition's
   ``in_data[139]``, 13.2 ps, run handoff-2). The partition built with the
   port cells of release 1.1 (release-2) reads back within the bounds in all
-  20 sessions (run handoff-6), with ``in_data[139]`` at 0.64 fF. Its views are
-  not yet part of a release, since the top of that run has no final database.
+  20 sessions (run handoff-6), with ``in_data[139]`` at 0.64 fF. Release-3's
+  views of both levels read back within the bounds in all 40 sessions (run
+  handoff-9; the top's ``wr_byte_en[13]`` at 0.84 fF, where release-1's
+  ``wr_byte_en[29]`` read 11.50 fF). They are not yet part of a release,
+  since the project's checks fail two checks on that run's top.
 * The arcs are written with an ideal edge at every port, and the read-back
   drives each input with ``BUFx2_ASAP7_75t_R``. The edge at the ``fclk`` port
   slows the partition's first clock buffer, which makes input hold by the

@@ -260,9 +260,9 @@ The rule check passes on the top's routed database before the ECO
 Before and after
 ----------------
 
-Release-3 rebuilt both levels from nothing on a new machine with the flow of
-``3da3212`` (*Release run of 1.1 (release-3)*); its partition repeated
-release-2 exactly.
+Release-3 rebuilt both levels from nothing on a new machine; its partition
+repeated release-2 exactly, and its top signed off at the fourth pass (flow
+of ``bf5fb40``, ECO of ``99052ed``; *Release run of 1.1 (release-3)*).
 
 .. list-table::
    :header-rows: 1
@@ -271,17 +271,17 @@ release-2 exactly.
      - ``wfm_channel``, release-1
      - ``wfm_channel``, release-2 and release-3
      - ``bosten_wfm``, release-1
-     - ``bosten_wfm``, release-3 pass 3
+     - ``bosten_wfm``, release-3 pass 4
    * - Hand-off sessions outside the read-back bounds
      - 3 of 20 (handoff-3)
      - 0 of 20 (handoff-6, against release-1's top views)
      - 4 of 20 (handoff-3)
-     - not run
+     - 0 of 20 (handoff-9)
    * - View pin capacitance at SS
      - ``in_data[139]`` 12.49 fF
      - ``in_data[139]`` 0.64 fF, largest data input 1.17 fF
      - ``wr_byte_en[29]`` 11.50 fF
-     - not written
+     - ``wr_byte_en[13]`` 0.84 fF, largest data input 2.37 fF (``scan_in[23]``)
    * - First cell on an input's net
      - a hold buffer on 358 of 375, up to 84.7 um away
      - the port cell on every one, at most 4.24 um away
@@ -291,22 +291,22 @@ release-2 exactly.
      - 281.5 ps
      - 301.2 ps (``u_framer/_4050_/A1``)
      - 319.7 ps, and 432.1 ps unchecked at partition inputs
-     - 333.7 ps (``u_pool/_19350_/C``; 28 pins over the limit, and 44 at FF up to 368.6 ps)
+     - 311.9 ps (``u_chan0/scan_in[3]``); pass 3 had failed at 333.7 ps (368.6 ps at FF)
    * - Setup at SS / hold at FF, sign-off
      - +25.3 / +8.6 ps
      - +25.7 / +12.9 ps
      - +11.5 / +3.7 ps
-     - +0.2 / +4.5 ps
+     - +18.4 / +1.9 ps
    * - Placed cells, cell area
      - 11,697, 1,632.6 um2
      - 11,773, 1,637.7 um2
      - 30,671, 4,534.2 um2
-     - 30,837, 4,604.9 um2
+     - 31,012, 4,629.3 um2
    * - Clock skew, sign-off (limit 80 ps)
      - 76.3 ps
      - 79.0 ps
      - 72.7 ps
-     - 75.1 ps
+     - 73.6 ps
 
 The partition's worst slew rose by 19.7 ps although its repair now aims at
 240 ps. The worst pin is a load of the framer's 49-fanout net, whose
@@ -315,21 +315,22 @@ That margin, 18.8 ps, is below the 77 ps that the plan derives, so the slew
 item is met only in part at the partition.
 
 The top's setup margin fell from +11.5 to +4.1, +1.4 and +0.2 ps in
-release-3's sign-off passes 1 to 3. Pass 2's worst path at
-SS is an input port's (``rel_valid`` into ``u_release``'s total), and its port
-cell, a BUFx2 kept from repair, now drives the two loads that the port drove
-before: 40.8 ps of the path in release-3 pass 2. Pass 3's worst path lies
-inside ``u_retire``. The ECO closes setup to
-zero and no further (a target of 0 ps), so the margin left is what the
-swaps leave.
+release-3's sign-off passes 1 to 3, and came back to +18.4 ps in pass 4. Pass
+4's global route read -34.4 ps on its estimate (pass 3's -59.7 ps), and its
+ECO's first setup round ended at +18.4 ps with 16 swaps; why the ECO ended
+above its 0 ps target this time was not traced. Pass 2's worst
+path at SS was an input port's (``rel_valid`` into ``u_release``'s total),
+whose port cell, a BUFx2 kept from repair, drives the two loads that the port
+drove before: 40.8 ps of the path. The top's hold margin at FF is +1.9 ps
+against release-1's +3.7 ps; the ECO closes hold to zero and no further.
 
 Not run or not checked
 ----------------------
 
 * Release-2's top had no final database. Release-3 rebuilt both levels; its
-  record (*Release run of 1.1 (release-3)*) says which of the top's sign-off
-  passes, project checks, hand-off views and release bars ran.
+  record (*Release run of 1.1 (release-3)*) gives every pass, the release
+  bars, the read-back and the project checks, two of which fail on the top.
 * The report excerpts in ``runs/reports`` come from the release run named in
   each file (``scripts/report_excerpts.py``).
-* ``runs/signoff.csv`` keeps release 1.0's figures for both levels until a
-  release 1.1 is signed off at both.
+* ``runs/signoff.csv`` holds release-3's figures for both levels (pass 4 at
+  the top).

@@ -144,11 +144,110 @@ whose port cell, a BUFx2 kept from repair, drives the port's two loads
 (40.8 ps of the path); pass 3's is ``u_retire/in_flight[3]`` into
 ``u_retire/mask_q[6][3]``.
 
-Not run on release-3's top, because no pass signed off: ``make checks``,
-``make handoff`` and ``make check-handoff`` (the 40-session read-back), and
-``signoff run --release``. The floorplan and scan rule check passed on pass
-3's final database (``make check-floorplan-final-top``: 1,710 ports, farthest
-port cell 2.44 um). The partition's ``make checks`` targets ran in part on
-pass 2's top and were stopped; they do not count. The report excerpts in
-``runs/reports`` are pass 3's, and the top's routed picture in ``runs/img``
-is pass 3's.
+Pass 4
+------
+
+Pass 4 adds a slew repair on trial global routes to the pre-route hook
+(``bf5fb40``; *Bosten-WFM plan*, section Slew margin). Its three rounds found
+81, 18 and 10 nets over 230 ps by the trial routes' parasitics and added 175
+buffers (19 cells resized), with the 2,819 hold buffers kept from the repair.
+The flow's global route then read 14 nets over 230 ps and setup at -34.4 ps
+on its own estimate, where pass 3's had read -59.7 ps (the trial rows
+route-slew-test-1 to 3 in the run table give the steps). Detailed routing
+ended at 0 violations after its nine passes.
+
+The ECO stopped at ``bf5fb40``: its hold session sources the pre-route hook
+for the layer adjustment, and the whole hook ran again on the routed
+database, where ``repair_design`` resized cells that the ECO had locked, and
+legalisation stopped with DPL-0033. From ``99052ed`` the ECO takes only the
+hook's layer adjustments; the route stage's output was kept. The ECO then
+needed no delay cell and moved no wire (16 setup swaps, 3 slew, 8 slower,
+one shift clock buffer).
+
+Sign-off (``make signoff-top`` in the clean clone at ``99052ed``)::
+
+   SIGNOFF PASS bosten_wfm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Setup +18.4 ps at SS, hold +1.9 ps at FF, clock skew 73.6 ps, worst signal
+slew 311.9 ps at SS on ``u_chan0/scan_in[3]`` (the one pin that the ECO's
+slew rounds left over 300 ps, behind a repeater) and 272.3 ps at FF, 31,012
+placed cells and 4,629.3 um2 of cells. The partition's sign-off was recorded
+again in the same clone (27 checks, release-2's figures), so
+``runs/signoff.csv`` holds both levels' release-3 figures.
+
+Release bars and hand-off
+-------------------------
+
+From a second checkout of ``b94386d`` (the commit that records pass 4, with
+``signoff/pending`` empty) beside the locked limits, 4 jobs each::
+
+   SIGNOFF PASS wfm_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bosten_wfm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` and ``make check-handoff`` in the clean clone (run
+handoff-9)::
+
+   PASS  handoff check wfm_channel: all 20 sessions passed
+   PASS  handoff check bosten_wfm: all 20 sessions passed
+
+At the top the worst differences are -14.18 ps for setup (``phy1_tx_data[12]``,
+full, SS) and +4.81 ps for input hold (``rel_data[5]``, SS). Output hold by
+the view is up to 191.2 ps optimistic (``rel_ready``, shift, SS), which the
+check bounds on the pessimistic side only, since ``write_timing_model``
+keeps the longest clock-to-output path. The top view's largest data input
+capacitance is 2.37 fF (``scan_in[23]``), and ``wr_byte_en[13]`` reads
+0.84 fF at SS, where release-1's ``wr_byte_en[29]`` read 11.50 fF. A trial
+read-back on pass 3's layout (handoff-8) had also passed all 40 sessions.
+
+Project checks
+--------------
+
+``make checks`` in the clean clone on pass 4 fails two of its checks; every
+other check passes (scan shift of 24 chains at the top and 4 in the
+partition, the power-up run, idle power 2.02% and 2.16%, IR drop, both
+floorplan and scan rule checks, utilization, SLVT share, Gray skew, the
+partition's flat timing and clock skew)::
+
+   FAIL  shift slow hold inside u_chan0                  flat     -4.1 ps, alone     35.8 ps, loss  39.9 ps (margin 15)
+   FAIL  shift fast hold inside u_chan0                  flat    -15.8 ps, alone     13.8 ps, loss  29.6 ps (margin 15)
+   FAIL  full  slow fclk skew across the hierarchy        108.5 ps over 8346 sinks (target 100)
+   FAIL  half  slow fclk skew across the hierarchy        108.5 ps over 8346 sinks (target 100)
+
+Flat shift hold. The failing path crosses inside ``u_chan0`` from its fclk
+tree (``u_chan_reset/xf_rst_q``) into its lclk tree (the first stage of
+``u_sync_xreset``). In shift the test mux sends ``scan_clk`` down the fclk
+tree to each partition's fclk pin, and a delay chain of the tree stage
+(``flow/bosten_wfm/scan_clock.tcl``) feeds its ``scan_clk`` pin, aimed at 5 ps
+ahead of the fclk pin at FF on placement estimates. The tree stage read
+``u_chan0``'s ``scan_clk`` pin +2.5 ps after its fclk pin at FF (10 chain
+buffers, within its 15 ps tolerance); on the ECO's extraction it is +14.6 ps
+at FF and +18.6 ps at SS, while the other partitions' pins are 9.1 to 18.9 ps
+ahead at FF and lose at most 3.6 ps. The chain's leaf drives about 97 um of
+wire down the channel to the pin, which the placement estimate reads short.
+The other partitions' gaps moved by -15 to -3 ps from the tree stage to
+sign-off, ``u_chan0``'s by +12 ps. The chain's aim has no allowance for that.
+
+Skew across the hierarchy. At SS the earliest fclk sinks are ``u_chan0``'s and
+``u_chan1``'s FIFO macro clocks (430.1 ps; those partitions' fclk pins at
+288.5 and 290.0 ps, against 302.5 ps for the other two), and the latest are
+``u_dispatch``'s ``g_rep[2].rep_data_q`` registers (538.6 ps). Release-1
+measured 88.7 ps; release-3's tree was built once, at ``b283ba7``, and this
+figure was not measured on it before pass 4. FF reads 71.4 ps.
+
+Trial after pass 4 (eco-scan-gap-test-1, not on main). A step ahead of the
+ECO's swaps read each partition's gap on the ECO's extraction and swapped
+``u_chan0``'s 10 chain buffers and its leaf from L to SL (+14.6 to +4.6 ps at
+FF), then the two fclk buffers nearest ``u_chan0``'s fclk pin from L to R
+(to -2.1 ps). After the ECO's own rounds (setup +18.2 ps, hold +2.8 ps on its
+extraction, no delay cell) the flat shift sessions all passed on a copy
+(inside ``u_chan0`` +2.5 ps at FF and 35.8 ps at SS), and the skew across the
+hierarchy read 104.5 ps at SS, still over 100. Flavours alone reach the flat
+hold with 2.5 ps to spare and do not close the skew, so the step was not
+put into the flow: both want the tree stage to aim with the routing's drift
+(the ``scan_clk`` chain further ahead, the early partitions' fclk pins
+later). The script is kept on the branch ``trial-eco-scan-gap``.
+
+Release 1.1 is therefore not released: both levels sign off and pass the
+release bars, and all 40 read-back sessions pass, but ``make checks`` fails
+the two checks above on the top.
+

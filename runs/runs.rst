@@ -951,6 +951,66 @@ route. DRC is that of the detailed router, and is empty before routing.
      - 0
      - 4,604.9 um2
      - ``release_1_1.rst``
+   * - release-3 pass 4
+     - ``bosten_wfm``
+     - routing at ``bf5fb40`` with the slew repair on trial global routes (9 passes to 0); the ECO stopped at ``bf5fb40`` (its hold session ran the whole pre-route hook on the routed database, DPL-0033) and ran at ``99052ed`` with no delay cell; final; sign-off: SIGNOFF PASS, 28 checks; worst signal slew 311.9 ps at SS, clock skew 73.6 ps, 31,012 placed cells
+     - +18.4
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 4,629.3 um2
+     - ``release_1_1.rst``
+   * - release-chan-5
+     - ``wfm_channel``
+     - release-3's partition: sign-off recorded again in the clean clone at ``99052ed`` (SIGNOFF PASS, 27 checks, figures as release-2), and ``signoff run --release`` from a checkout of ``b94386d`` (4 jobs): SIGNOFF PASS, 29 checks
+     - +25.7
+     - 0
+     - +12.9
+     -
+     -
+     - 1,637.7 um2
+     - ``release_1_1.rst``
+   * - release-top-1
+     - ``bosten_wfm``
+     - ``signoff run --release`` on release-3 pass 4 from a checkout of ``b94386d`` (4 jobs): SIGNOFF PASS, 30 checks (not applicable: frozen, antenna, rebuilt, faults)
+     - +18.4
+     - 0
+     - +1.9
+     -
+     -
+     - 4,629.3 um2
+     - ``release_1_1.rst``
+   * - handoff-9
+     - both
+     - ``make handoff`` and ``make check-handoff`` in the clean clone on release-3 pass 4 (2 threads): all 20 partition sessions and all 20 top sessions within the bounds; top worst setup -14.18 ps, input hold +4.81 ps, output hold by the view up to 191.2 ps optimistic (bounded on the pessimistic side only)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_1.rst``
+   * - checks-4
+     - both
+     - ``make checks`` in the clean clone on release-3 pass 4: FAIL on two checks of the top, flat shift hold inside ``u_chan0`` (-4.1 ps at SS, -15.8 ps at FF, loss 39.9 and 29.6 ps against a margin of 15) and fclk skew across the hierarchy at SS (108.5 ps, target 100); every other check passes (scan shift, power-up, idle power 2.02% / 2.16%, IR, floorplan and scan rules, utilization, SLVT share, Gray skew, the partition's flat timing and skew)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_1.rst``
+   * - eco-scan-gap-test-1
+     - ``bosten_wfm``
+     - trial, not on main (branch ``trial-eco-scan-gap``): a scan_clk gap step ahead of the ECO on copies of pass 4's routed database (8 threads): ``u_chan0``'s chain and leaf to SL took its scan_clk pin from +14.6 to +4.6 ps after its fclk pin at FF (flat inside ``u_chan0`` still -4.4 ps at FF), the fclk leaf at its pin to R to +0.9 ps (-0.5 ps), the leaf's parent to R to -2.1 ps; run ahead of the ECO's own rounds (setup +18.2, hold +2.8 ps on its extraction, no delay cell), every flat shift session passed (inside ``u_chan0`` +2.5 ps at FF); fclk skew across the hierarchy at SS 104.5 ps
+     - +18.2
+     - 0
+     - +2.8
+     -
+     -
+     -
+     - ``release_1_1.rst``
    * - release-2
      - both
      - clean clone, ``make signoff`` at the flow of ``f370b7c`` (8 threads; partition at ``e8fa381``'s content, equal for the partition): ``wfm_channel`` SIGNOFF PASS (27 checks); ``bosten_wfm`` routed to 0 violations, ECO swaps to +3.1 / +0.9 ps on its own extraction, then the router's rerun for two hold delay cells stayed at 2,942 violations after five passes and the run was stopped before the final stage
@@ -1133,7 +1193,7 @@ route. DRC is that of the detailed router, and is empty before routing.
      - ``release_1_1.rst``
    * - handoff-8
      - both
-     - trial read-back ahead of the release's own: ``make handoff`` and ``make check-handoff`` at ``bf5fb40`` (view scripts as at ``8bc2ce7``'s successors, 4 threads) on release-3's partition and on a copy of release-3 pass 3's final top (which failed sign-off on slew alone): all 20 partition sessions and all 20 top sessions within the bounds. Top, worst differences: setup -14.18 ps (``phy1_tx_data[12]``, full, SS), input hold +6.49 ps (``hwdata[0]``, SS); output hold by the view up to +198.7 ps optimistic (``rel_ready``, shift, SS), which the check bounds on the pessimistic side only
+     - trial read-back ahead of the release's own: ``make handoff`` and ``make check-handoff`` at ``bf5fb40`` (the view scripts of release-3's flow, 4 threads) on release-3's partition and on a copy of release-3 pass 3's final top (which failed sign-off on slew alone): all 20 partition sessions and all 20 top sessions within the bounds. Top, worst differences: setup -14.18 ps (``phy1_tx_data[12]``, full, SS), input hold +6.49 ps (``hwdata[0]``, SS); output hold by the view up to +198.7 ps optimistic (``rel_ready``, shift, SS), which the check bounds on the pessimistic side only
      -
      -
      -
