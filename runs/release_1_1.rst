@@ -232,7 +232,14 @@ Skew across the hierarchy. At SS the earliest fclk sinks are ``u_chan0``'s and
 288.5 and 290.0 ps, against 302.5 ps for the other two), and the latest are
 ``u_dispatch``'s ``g_rep[2].rep_data_q`` registers (538.6 ps). Release-1
 measured 88.7 ps; release-3's tree was built once, at ``b283ba7``, and this
-figure was not measured on it before pass 4. FF reads 71.4 ps.
+figure was not measured on it before pass 4. FF reads 71.4 ps. In the routed
+database ``u_chan0`` and ``u_chan1`` take fclk from one branch of the gated
+tree (``clkbuf_1_0_0``, ``clkbuf_3_1_0``, then leaves 76 and 75) and
+``u_chan2`` and ``u_chan3`` from the other (``clkbuf_1_1_0``,
+``clkbuf_3_5_0``, leaves 74 and 73); the first pair's pins see fclk 12.5 to
+14 ps earlier at SS. The tree stage's trim (``flow/bosten_wfm/fclk_trim.tcl``)
+takes delay buffers out of late register branches only, and leaves the
+partitions' pins as the tree builder balanced them on estimates.
 
 Trial after pass 4 (eco-scan-gap-test-1, not on main). A step ahead of the
 ECO's swaps read each partition's gap on the ECO's extraction and swapped
@@ -241,7 +248,10 @@ FF), then the two fclk buffers nearest ``u_chan0``'s fclk pin from L to R
 (to -2.1 ps). After the ECO's own rounds (setup +18.2 ps, hold +2.8 ps on its
 extraction, no delay cell) the flat shift sessions all passed on a copy
 (inside ``u_chan0`` +2.5 ps at FF and 35.8 ps at SS), and the skew across the
-hierarchy read 104.5 ps at SS, still over 100. Flavours alone reach the flat
+hierarchy read 104.5 ps at SS, still over 100: the earliest sinks moved
+14.5 ps later and the latest 10.5 ps later. The ECO's hold round had
+swapped a ``u_dispatch`` launch clock buffer (``clkbuf_1_1__f_u_dispatch/_4046_``)
+from L to R; whether it feeds the latest sinks was not checked. Flavours alone reach the flat
 hold with 2.5 ps to spare and do not close the skew, so the step was not
 put into the flow: both want the tree stage to aim with the routing's drift
 (the ``scan_clk`` chain further ahead, the early partitions' fclk pins
