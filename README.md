@@ -130,7 +130,10 @@ Open:
   538.6 ps). A step of flavour swaps ahead of the ECO (branch
   `trial-eco-scan-gap`, run eco-scan-gap-test-1) passed every flat shift
   session on a copy but left the skew at 104.5 ps, so it is not in the flow.
-  Both want the tree stage to allow for the routing's drift. The 1.1 release
+  Both want the tree stage to allow for the routing's drift. Both stand as
+  rows in `signoff/pending` (`top_flat_shift_hold`,
+  `top_fclk_hierarchy_skew`), and the review table's rows R8, S2, S11, S12
+  and S13 are open again. The 1.1 release
   notes (`doc/release_notes_1_1.rst`) describe the candidate and are not a
   release.
 - Top slew margin. Release-3's top passes at 311.9 ps at SS
