@@ -1001,6 +1001,16 @@ route. DRC is that of the detailed router, and is empty before routing.
      -
      -
      - ``release_1_1.rst``
+   * - checks-4-probes
+     - ``bosten_wfm``
+     - queries on release-3 pass 4 after checks-4, with the check scripts' own sessions and a report appended (4 threads): the failing flat shift path inside ``u_chan0`` (``u_chan_reset/xf_rst_q`` into ``u_sync_xreset/meta_q``, fclk tree into lclk tree); the ``scan_clk`` branches are the same cells as pass 3's; fclk sinks at SS from 430.1 ps (``u_chan0``'s and ``u_chan1``'s FIFO macro clocks) to 538.6 ps (``u_dispatch`` ``g_rep[2]`` registers); ``u_chan0`` and ``u_chan1`` fed through ``clkbuf_3_1_0``, the other two through ``clkbuf_3_5_0``
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_1.rst``
    * - eco-scan-gap-test-1
      - ``bosten_wfm``
      - trial, not on main (branch ``trial-eco-scan-gap``): a scan_clk gap step ahead of the ECO on copies of pass 4's routed database (8 threads): ``u_chan0``'s chain and leaf to SL took its scan_clk pin from +14.6 to +4.6 ps after its fclk pin at FF (flat inside ``u_chan0`` still -4.4 ps at FF), the fclk leaf at its pin to R to +0.9 ps (-0.5 ps), the leaf's parent to R to -2.1 ps; run ahead of the ECO's own rounds (setup +18.2, hold +2.8 ps on its extraction, no delay cell), every flat shift session passed (inside ``u_chan0`` +2.5 ps at FF); fclk skew across the hierarchy at SS 104.5 ps
@@ -1161,6 +1171,16 @@ route. DRC is that of the detailed router, and is empty before routing.
      -
      -
      - this table
+   * - slew-census-route
+     - ``bosten_wfm``
+     - query: release-3 pass 3's global route (``5_1_grt.odb``, global-route parasitics) against its final database with sign-off's SS and FF SPEF, worst load slew of every net (8 threads): ``u_pool/net4760`` 309.8 ps by the global route, 368.6 ps at sign-off (173.6 ps by the placement estimate); over the 708 nets read at 150 ps or more at sign-off, extraction over the route's estimate at the 95th / 99th percentile 58.5 / 71.8 ps and 1.31 / 1.39 as a ratio (1.61 at most); 26 nets over 256 ps by the route's estimate. Sets the route-stage target of 230 ps (plan, section Slew margin)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_1.rst``
    * - route-slew-test-1
      - ``bosten_wfm``
      - trial: one round of ``repair_design`` on a trial global route's parasitics at a 20% margin (256 ps), then the flow's global route, on a copy of release-3's tree database (8 threads): 28 nets over 256 ps before the repair (worst 355.6 ps), 42 buffers in 23 nets and 12 cells resized; the flow's global route then read 14 nets over 256 ps (worst 300.3 ps). Release-3 pass 3's own global route read 26 nets over 256 ps, ``u_pool/net4760`` at 309.8 ps, setup -59.7 ps and hold +2.08 ps
