@@ -1375,6 +1375,12 @@ Function checks (``signoff run --only lock,design,bench,coverage,mutants``):
      - pass
      - 27 of 30 / 20 of 20, pass (survivors 7, 9, 10)
      - this table
+   * - ci-e1ca4e8
+     - both
+     - ``bash .ci/run`` from a clean clone of ``e1ca4e8`` (the pending rows of release-3 pass 4's failing project checks) with an empty HOME: 7 steps, 0 failed
+     - pass (CI's coverage step)
+     - pass (CI's mutant step)
+     - README
    * - ci-28ccc61
      - both
      - ``bash .ci/run`` from a clean clone of ``28ccc61`` (release-3 pass 4's records, flow of ``b94386d``) with an empty HOME: 7 steps, 0 failed

@@ -109,8 +109,8 @@ Closed:
   `da0f211`, at `4cad334`, and with the new benches at `5f66559`,
   `b8da545` and `ea2ec3c` (7 steps, 0 failed each), whose flow scripts are
   those of `8bc2ce7`, and at `3461f0d` and `5a59c6b` with the port cells of release 1.1, and at
-  `3da3212` with release-3's flow, at `b4f297b`, and at `28ccc61` with the
-  flow of release-3 pass 4 (7 steps, 0 failed each).
+  `3da3212` with release-3's flow, at `b4f297b`, and at `28ccc61` and
+  `e1ca4e8` with the flow of release-3 pass 4 (7 steps, 0 failed each).
 - Mutant survivor 10 is proved harmless outside resets (`make proofs`).
 - Mutant survivors 17 and 92 are killed: 92 by the top bench's marker-order
   check, 17 by the partition bench (`tb/wfm_chan_tb.sv`, an extra bench of the
