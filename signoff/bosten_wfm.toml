@@ -80,16 +80,16 @@ to = ["u_clk_ctrl.u_rst_sync_*"]
 reason = "released by a reset synchronizer on each fclk branch"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["lclk_rst_n*"]
-to = ["u_clk_ctrl.u_sync_lclk_rst.meta_q"]
-reason = "clock control watches each link reset in fclk, so that the root gate opens for a channel reset while the block sleeps"
+to = ["u_clk_ctrl.g_link_rst*"]
+reason = "clock control holds each link reset, however short, in a reset synchronizer on the free-running fclk branch, whose level then passes a two-stage synchronizer, so that the root gate opens for a channel reset while the block sleeps"
 
 [[crossing]]
 scheme = "other"
 from = ["fclk_rst_n", "lclk_rst_n*"]
 to = ["u_chan*.fclk_rst_n", "u_chan*.lclk_rst_n"]
-reason = "each partition releases both resets through its own reset synchronizers, which the partition's own sign-off checks"
+reason = "each reset asserts at any time, alone or with the other; each partition releases both through its own reset synchronizers and takes their levels as data only through two-stage synchronizers, which the partition's own sign-off checks"
 
 [[crossing]]
 scheme = "other"

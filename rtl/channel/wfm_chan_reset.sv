@@ -36,12 +36,14 @@ module wfm_chan_reset (
 
   logic       fabric_rst_n;
   logic       link_rst_n_f;
+  logic       link_up_f;
   logic       xreset_ack_f;
   state_t     state_q;
   state_t     state_next;
   logic [3:0] drain_q;
 
   logic       link_rst_n_l;
+  logic       link_up_l;
   logic       fabric_rst_n_l;
   logic       xreset_l;
   logic       xreset_seen_q;
@@ -63,6 +65,16 @@ module wfm_chan_reset (
 
   assign fabric_rst = !fabric_rst_n;
 
+  // The link reset's level is data here: it enters registers only through a
+  // two-stage synchronizer. The reset synchronizer ahead of it holds a short
+  // reset until fclk runs again.
+  wfm_sync u_sync_link_f (
+    .clk   (fclk),
+    .rst_n (fabric_rst_n),
+    .d     (link_rst_n_f),
+    .q     (link_up_f)
+  );
+
   // lclk side status seen from fclk
   wfm_sync u_sync_xreset_ack (
     .clk   (fclk),
@@ -76,7 +88,7 @@ module wfm_chan_reset (
     state_next = state_q;
     case (state_q)
       RUN: begin
-        if (!link_rst_n_f) begin
+        if (!link_up_f) begin
           state_next = DRAIN;
         end
       end
@@ -86,7 +98,7 @@ module wfm_chan_reset (
         end
       end
       XRESET: begin
-        if (xreset_ack_f && link_rst_n_f) begin
+        if (xreset_ack_f && link_up_f) begin
           state_next = RELEASE;
         end
       end
@@ -100,8 +112,8 @@ module wfm_chan_reset (
 
   assign flush = (state_q == DRAIN) && (drain_q == 4'd0);
 
-  // The drain covers the eight words that dispatch may still send after
-  // in_ready falls, so every word and marker already sent is counted.
+  // The drain takes the words that arrive in the 6 cycles after in_ready
+  // falls, so every word and marker that dispatch sends then is counted.
   always_ff @(posedge fclk) begin
     if (fabric_rst) begin
       state_q <= XRESET;
@@ -121,7 +133,7 @@ module wfm_chan_reset (
   end
 
   assign run = (state_q == RUN);
-  assign link_down_f = !run || !link_rst_n_f;
+  assign link_down_f = !run || !link_up_f;
   assign lost_set = flush && (fifo_holds || markers_outstanding);
 
   // lclk reset synchronizers
@@ -139,6 +151,15 @@ module wfm_chan_reset (
 
   assign cold = !link_rst_n_l && !fabric_rst_n_l;
 
+  // As on the fclk side, the link reset's level enters registers only
+  // through a two-stage synchronizer.
+  wfm_sync u_sync_link_l (
+    .clk   (lclk),
+    .rst_n (!cold),
+    .d     (link_rst_n_l),
+    .q     (link_up_l)
+  );
+
   // crossing reset from the fclk side
   wfm_sync #(
     .RESET_VALUE (1'b1)
@@ -153,7 +174,7 @@ module wfm_chan_reset (
 
   // A port reset holds the link side until the fclk side has run a whole
   // crossing reset after the port released, so both sides leave together.
-  assign link_reset_next = !link_rst_n_l || xreset_l || (link_reset_q && !xreset_seen_q);
+  assign link_reset_next = !link_up_l || xreset_l || (link_reset_q && !xreset_seen_q);
 
   always_ff @(posedge lclk) begin
     if (cold) begin
@@ -167,10 +188,10 @@ module wfm_chan_reset (
       gen_q <= rx_valid && !rx_gen;
     end else begin
       link_reset_q <= link_reset_next;
-      xreset_ack_q <= xreset_l && link_rst_n_l;
+      xreset_ack_q <= xreset_l && link_up_l;
 
       // track the crossing reset of this link reset
-      if (!link_rst_n_l) begin
+      if (!link_up_l) begin
         xreset_seen_q <= 1'b0;
       end else if (xreset_l) begin
         xreset_seen_q <= 1'b1;
@@ -180,12 +201,14 @@ module wfm_chan_reset (
 
       // Flip the generation once per reset, but not while the echo of the
       // last SYNC is still awaited, so an old generation never comes back.
+      // No echo is taken while the link side is in reset: the framer's SYNC
+      // flag and the ack word clear only after the reset's first edge.
       if (link_reset_next && !link_reset_q) begin
         if (!echo_wait_q) begin
           gen_q <= !gen_q;
         end
         echo_wait_q <= 1'b1;
-      end else if (echo_seen && sync_sent) begin
+      end else if (echo_seen && sync_sent && !link_reset_q) begin
         echo_wait_q <= 1'b0;
       end
     end

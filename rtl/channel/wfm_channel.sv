@@ -269,8 +269,8 @@ module wfm_channel
   );
 
   // Wake the link clocks and keep fclk running while the channel has work.
-  // The link-down term is also asserted straight from the reset synchronizer,
-  // so a link reset reaches the top while fclk is gated.
+  // chan_busy leaves this flop. While fclk is gated, the top's clock control
+  // opens the gate for a link reset from its own synchronizer of lclk_rst_n.
   always_ff @(posedge fclk) begin
     if (fabric_rst) begin
       wake_q <= 1'b1;
@@ -281,6 +281,6 @@ module wfm_channel
     end
   end
 
-  assign chan_busy = chan_busy_q || link_down;
+  assign chan_busy = chan_busy_q;
 
 endmodule

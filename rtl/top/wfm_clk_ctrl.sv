@@ -34,6 +34,7 @@ module wfm_clk_ctrl
   logic                closing_q;
   logic                wake_q;
   logic [2:0]          hold_q;
+  logic [CHANNELS-1:0] lclk_rst_held_n;
   logic [CHANNELS-1:0] lclk_rst_sync_n;
   logic                any_reset;
 
@@ -73,14 +74,25 @@ module wfm_clk_ctrl
     .rst_n_out (rst_gated_n)
   );
 
-  // watch the link resets so that the gate opens for a channel reset while asleep
+  // Watch the link resets so that the gate opens for a channel reset while
+  // asleep. A reset synchronizer holds each link reset, however short, until
+  // the free branch has seen it, and its level reaches the sleep decision
+  // only through the two-stage synchronizer.
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_link_rst
+    wfm_reset_sync u_hold (
+      .clk       (fclk_free),
+      .rst_n_in  (lclk_rst_n[c]),
+      .rst_n_out (lclk_rst_held_n[c])
+    );
+  end
+
   wfm_sync #(
     .WIDTH       (CHANNELS),
     .RESET_VALUE ('0)
   ) u_sync_lclk_rst (
     .clk   (fclk_free),
     .rst_n (rst_free_n),
-    .d     (lclk_rst_n),
+    .d     (lclk_rst_held_n),
     .q     (lclk_rst_sync_n)
   );
 
