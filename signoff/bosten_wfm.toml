@@ -89,7 +89,7 @@ reason = "clock control holds each link reset, however short, in a reset synchro
 scheme = "other"
 from = ["fclk_rst_n", "lclk_rst_n*"]
 to = ["u_chan*.fclk_rst_n", "u_chan*.lclk_rst_n"]
-reason = "each reset asserts at any time, alone or with the other; each partition releases both through its own reset synchronizers and takes their levels as data only through two-stage synchronizers, which the partition's own sign-off checks"
+reason = "each reset asserts at any time, alone or with the other; each partition releases both through its own reset synchronizers, which the partition's own sign-off checks, and its chan_busy output leaves a flop"
 
 [[crossing]]
 scheme = "other"

@@ -200,7 +200,7 @@ reason = "single-bit requests, acknowledges and status levels, each held until t
 scheme = "reset"
 from = ["fclk_rst_n", "lclk_rst_n"]
 modes = ["full", "half"]
-reason = "each reset asserts at any time, alone or with the other; a reset synchronizer in every clock that it reaches releases it, and where its level is data it passes a two-stage synchronizer after that"
+reason = "each reset asserts at any time, alone or with the other, and a reset synchronizer in every clock that it reaches releases it"
 
 # scan is stitched after floorplan
 [[inserted]]

@@ -36,14 +36,12 @@ module wfm_chan_reset (
 
   logic       fabric_rst_n;
   logic       link_rst_n_f;
-  logic       link_up_f;
   logic       xreset_ack_f;
   state_t     state_q;
   state_t     state_next;
   logic [3:0] drain_q;
 
   logic       link_rst_n_l;
-  logic       link_up_l;
   logic       fabric_rst_n_l;
   logic       xreset_l;
   logic       xreset_seen_q;
@@ -65,16 +63,6 @@ module wfm_chan_reset (
 
   assign fabric_rst = !fabric_rst_n;
 
-  // The link reset's level is data here: it enters registers only through a
-  // two-stage synchronizer. The reset synchronizer ahead of it holds a short
-  // reset until fclk runs again.
-  wfm_sync u_sync_link_f (
-    .clk   (fclk),
-    .rst_n (fabric_rst_n),
-    .d     (link_rst_n_f),
-    .q     (link_up_f)
-  );
-
   // lclk side status seen from fclk
   wfm_sync u_sync_xreset_ack (
     .clk   (fclk),
@@ -88,7 +76,7 @@ module wfm_chan_reset (
     state_next = state_q;
     case (state_q)
       RUN: begin
-        if (!link_up_f) begin
+        if (!link_rst_n_f) begin
           state_next = DRAIN;
         end
       end
@@ -98,7 +86,7 @@ module wfm_chan_reset (
         end
       end
       XRESET: begin
-        if (xreset_ack_f && link_up_f) begin
+        if (xreset_ack_f && link_rst_n_f) begin
           state_next = RELEASE;
         end
       end
@@ -133,7 +121,7 @@ module wfm_chan_reset (
   end
 
   assign run = (state_q == RUN);
-  assign link_down_f = !run || !link_up_f;
+  assign link_down_f = !run || !link_rst_n_f;
   assign lost_set = flush && (fifo_holds || markers_outstanding);
 
   // lclk reset synchronizers
@@ -151,15 +139,6 @@ module wfm_chan_reset (
 
   assign cold = !link_rst_n_l && !fabric_rst_n_l;
 
-  // As on the fclk side, the link reset's level enters registers only
-  // through a two-stage synchronizer.
-  wfm_sync u_sync_link_l (
-    .clk   (lclk),
-    .rst_n (!cold),
-    .d     (link_rst_n_l),
-    .q     (link_up_l)
-  );
-
   // crossing reset from the fclk side
   wfm_sync #(
     .RESET_VALUE (1'b1)
@@ -174,7 +153,7 @@ module wfm_chan_reset (
 
   // A port reset holds the link side until the fclk side has run a whole
   // crossing reset after the port released, so both sides leave together.
-  assign link_reset_next = !link_up_l || xreset_l || (link_reset_q && !xreset_seen_q);
+  assign link_reset_next = !link_rst_n_l || xreset_l || (link_reset_q && !xreset_seen_q);
 
   always_ff @(posedge lclk) begin
     if (cold) begin
@@ -188,10 +167,10 @@ module wfm_chan_reset (
       gen_q <= rx_valid && !rx_gen;
     end else begin
       link_reset_q <= link_reset_next;
-      xreset_ack_q <= xreset_l && link_up_l;
+      xreset_ack_q <= xreset_l && link_rst_n_l;
 
       // track the crossing reset of this link reset
-      if (!link_up_l) begin
+      if (!link_rst_n_l) begin
         xreset_seen_q <= 1'b0;
       end else if (xreset_l) begin
         xreset_seen_q <= 1'b1;
