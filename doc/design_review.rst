@@ -90,7 +90,7 @@ before).
    * - C3
      - high
      - A link reset drops the words between the pool and the partition (up to 8 in the dispatch pipeline), and their markers with them, so an epoch waits for a marker that never arrives.
-     - ``in_ready`` goes low and the partition takes the words still on their way for 8 ``fclk`` cycles before its ``fclk`` side resets, and ``mk_flush`` follows. Outcome: writes still in the pool are sent after the reset. Words already in the FIFO are lost, their markers count as returned, and ``CHSTAT.LOST`` is set.
+     - ``in_ready`` goes low and the partition takes the words that arrive in the 6 cycles after it falls before its ``fclk`` side resets, and ``mk_flush`` follows. Outcome: writes still in the pool are sent after the reset. Words already in the FIFO are lost, their markers count as returned, and ``CHSTAT.LOST`` is set.
      - ``+test=reset_lclk``, message model
    * - C4
      - high

@@ -337,8 +337,10 @@ must run while a reset is released.
 
 At power-up, assert ``fclk_rst_n`` and every ``lclk_rst_n<c>`` together, with
 every clock running, for at least 8 cycles of ``lclk_lo``. Only this cold
-reset sets each channel's rate select, generation and clock gates to known
-values, and a reset of one side alone keeps them. In scan shift hold the PHY
+reset sets each channel's generation and clock gates to known values, and a
+reset of one side alone keeps them. ``fclk_rst_n`` alone also returns
+``CHRATE`` to 0, so each channel at half rate switches back to full rate as
+after a rate write, while a link reset alone keeps the rate. In scan shift hold the PHY
 clocks low, and in the functional modes hold ``scan_clk`` low.
 
 PHY
@@ -388,8 +390,8 @@ follows it as the previous section describes. ``CHSTAT`` bit 1 is set while
 the switch is in progress, and bit 0 gives the rate in use.
 
 No flit is lost, repeated or reordered, and acks that arrive during the pause
-are counted once the clock runs. The specification's limit is a resume within 64 lclk cycles of the
-request reaching the lclk side. The testbench's ``rate_switch`` run on the RTL
+are counted once the clock runs. The specification's limit is a resume within 64 cycles of ``lclk_hi<c>``
+(64 ns) of the request reaching the lclk side. The testbench's ``rate_switch`` run on the RTL
 measured at most 21 ``lclk_hi`` cycles (20.5 ns) from the register write at
 seed 1 and 34 cycles (33.7 ns) over seeds 2 to 20. When several writes follow
 one another closely the last one wins, which the same run checks. Resets

@@ -42,10 +42,16 @@ Clocks and resets
 
 At power-up, assert ``fclk_rst_n`` and every ``lclk_rst_n<c>`` together, with
 all clocks running, for at least 8 cycles of ``lclk_lo``: this cold reset is
-what sets each channel's rate select, generation and clock gates to known
-values. Both PHY clocks of a channel must run while either of its resets is
-asserted. In the functional modes ``scan_clk`` is held low; in scan shift the
-PHY clocks are held low.
+what sets each channel's generation and clock gates to known values. Every
+output has its reset value from 8 cycles of ``lclk_lo`` after the cold reset
+begins, or 3 ``fclk`` cycles if that is longer, except ``phy<c>_tx_data``,
+which has no reset and keeps its last flit. ``fclk_rst_n`` also resets
+``CHRATE``, so after ``fclk_rst_n`` alone each channel at half rate switches
+back to full rate, while a link reset alone keeps the rate. Hold each reset
+port low for at least one cycle of the slowest clock that it reaches. Both PHY
+clocks of a channel must run while either of its resets is asserted. In the
+functional modes ``scan_clk`` is held low; in scan shift the PHY clocks are
+held low.
 
 Each PHY port of channel c is timed on the clock that the channel's rate
 selects, ``lclk_hi<c>`` at full rate and ``lclk_lo<c>`` at half rate. The PHY
@@ -62,7 +68,7 @@ Fabric ingest
      - Description
    * - ``wr_valid``
      - in
-     - A write beat is offered.
+     - A write beat is offered. It stays high, with the data unchanged, until the write is accepted.
    * - ``wr_data[255:0]``
      - in
      - Write data.
@@ -85,6 +91,11 @@ they were accepted. Writes to different channels have no order on the link.
 Throughput is one write per ``fclk`` cycle. ``wr_ready`` falls when fewer than
 8 pool entries are free, while the fclk domain is in reset, and for the cycle
 before the fclk root gate closes. It rises again only once the gated clock runs.
+``wr_ready`` and ``rel_ready`` fall as soon as ``fclk_rst_n`` falls, with no
+clock edge, so nothing is accepted at an edge while the port is low. An
+``ack_valid`` pulse launched at the last edge before ``fclk_rst_n`` falls stays
+on the port until the next edge, and it acknowledges an epoch that retired
+before the reset.
 
 Release and ack
 ---------------
@@ -97,7 +108,7 @@ Release and ack
      - Description
    * - ``rel_valid``
      - in
-     - A release is offered.
+     - A release is offered. It stays high, with the data unchanged, until the release is accepted.
    * - ``rel_data[15:0]``
      - in
      - Bits 5:0 are the unit (0 to 63) that releases. Bits 15:6 are reserved and ignored.
@@ -117,8 +128,9 @@ does not wait for it, although the block may cover it anyway. Covering more
 writes than required is always allowed.
 
 Releases are grouped into fence epochs. The open epoch collects releases in a
-64-bit unit mask. It closes at the end of any cycle in which it holds a release
-and fewer than ``EPOCHS`` (8) epochs are in flight. On closing, one marker per
+64-bit unit mask. It closes at the edge after the one that accepted its first
+release or, while ``EPOCHS`` (8) epochs are in flight, at the edge after
+``ack_valid`` rises. On closing, one marker per
 channel is queued behind every write accepted to that channel so far. The
 marker is sent beside the last of those writes, or beside the first write of
 its channel that is sent after them and after the channel's earlier markers,
@@ -204,7 +216,7 @@ Registers
      - ``CTRL``
      - RW
      - 0x1
-     - Bit 0 ``GATE_EN``: the fclk root gate may close while the block is idle.
+     - Bit 0 ``GATE_EN``: the fclk root gate may close while the block is idle. The ready outputs rise within 8 ``fclk`` cycles of the address phase of the write that clears it.
    * - 0x008
      - ``STATUS``
      - RO
@@ -239,7 +251,7 @@ Registers
      - ``CHSTAT``
      - RO, bit 2 W1C
      - 0x0
-     - Bit 0 the rate in use is half, bit 1 a rate switch is in progress, bit 2 ``LOST`` (sticky, write 1 to clear), bit 3 link side in reset, bit 4 waiting for the SYNC echo, bit 5 current generation.
+     - Bit 0 the rate in use is half, bit 1 a rate switch is in progress, bit 2 ``LOST`` (sticky, write 1 to clear; a loss in the cycle of a write that clears it leaves it set), bit 3 link side in reset, bit 4 waiting for the SYNC echo, bit 5 current generation.
    * - 0x108 + 0x20 c
      - ``CHBEATS``
      - RO
@@ -300,7 +312,7 @@ Flit format
    * - 252
      - Marker flag: a marker follows the write that ends in this flit, or, in a marker-only flit, follows the last write sent.
    * - 251:247
-     - Epoch index of the marker, 0 when the flag is clear.
+     - The slot of the marker's epoch in the epoch table, its number modulo ``EPOCHS``, or 0 when the flag is clear.
    * - 246:245
      - Phase of a data flit: 0 first of a pair, 1 middle, 2 last, 3 middle with padding (the pair ends here).
    * - 244:240
@@ -325,8 +337,12 @@ The PHY and the link below it deliver every flit once and in order. The CRC
 is for the remote die's own error detection; the block does not replay flits.
 
 A marker is carried as the flag of the data flit in which the write that it
-follows ends (the middle flit for W0, the last flit for W1). A marker-only flit
-is sent only when no data flit is ready to go out.
+follows ends (the middle flit for W0, the last flit for W1). A marker-only
+word is carried as the flag of the padded middle flit of a lone write that has
+no marker of its own, when that flit is still to be built, and otherwise as a
+marker-only flit. A marker-only flit is sent only when no data flit is ready
+to go out. In SYNC and marker-only flits the phase field and the payload are
+0, and a SYNC has the marker flag clear.
 
 Ack word
 ~~~~~~~~
@@ -362,9 +378,10 @@ channel. It does not flip again while the channel is still waiting for the
 echo of its SYNC flit, so two resets within one round trip cannot bring an old
 generation back.
 
-When both sides are in reset at the same time (a cold reset), the generation
-is loaded with the inverse of bit 31 of the ack word that the PHY holds as the
-reset ends, or with 0 if ``phy<c>_rx_valid`` is low then. The word that the
+Any overlap of the two resets of a channel, however short, is a cold reset of
+that channel. The generation is then loaded with the inverse of bit 31 of the
+ack word that the PHY holds as the reset ends, or with 0 if
+``phy<c>_rx_valid`` is low then, and the rate returns to full. The word that the
 PHY still holds from before the reset can have a count of 0, and it must not
 pass for the echo of the new SYNC flit, because answers to older flits can
 still follow it.
@@ -374,9 +391,10 @@ Latency and throughput
 
 Write latency is counted from the ``fclk`` edge at which the write is accepted
 to the edge of the selected lclk at which the last flit holding part of the
-write is driven on ``phy<c>_tx_data`` with ``phy<c>_tx_valid`` high. With every
-queue empty it is at most 9 fclk plus 8 lclk cycles: 16.49 ns at full rate and
-24.49 ns at half rate, whether or not the clocks were gated before the write.
+write is driven on ``phy<c>_tx_data`` with ``phy<c>_tx_valid`` high. With nothing
+queued on the write's own channel it is at most 9 fclk plus 8 lclk cycles:
+16.49 ns at full rate and 24.49 ns at half rate, whatever the other channels
+hold, and whether or not the clocks were gated before the write.
 
 The release figure is the mean time between ``ack_valid`` pulses while every
 epoch is in flight and the remote die answers each marker 100 ns after its flit
@@ -404,11 +422,11 @@ Outcomes when requests meet
    * - Crossing FIFO full
      - The partition lowers ``in_ready``, and dispatch serves the other channels. Writes wait in the pool.
    * - ``fclk_rst_n`` alone
-     - The whole fclk domain is reset: pool, epochs, open releases, registers. Every channel's link side is reset with it and sends SYNC. Writes and releases accepted before the reset are lost, and no ack is given for them. ``wr_ready`` and ``rel_ready`` stay low until the logic behind them is out of reset.
+     - The whole fclk domain is reset: pool, epochs, open releases, registers. Every channel's link side is reset with it and sends SYNC. Writes and releases accepted before the reset are lost, and no ack is given for them. ``wr_ready`` and ``rel_ready`` stay low until the logic behind them is out of reset. ``CHRATE`` returns to 0, so each channel at half rate switches back to full rate as after a rate write. Flits keep leaving until the reset reaches the link side through the handshake, for at most one ``fclk`` cycle and three cycles of the selected clock after the port falls (3.9 ns at full rate and 4.9 ns at half rate in simulation).
    * - ``lclk_rst_n<c>`` alone
-     - Channel c stops taking words (``in_ready`` low), drains the words already on their way for 8 fclk cycles, then resets its FIFO, framer and counters. Every marker sent to it and not yet returned counts as returned. ``CHSTAT.LOST`` is set if a marker was outstanding or a word was still held. A word is held from the cycle in which the partition takes it until the PHY takes the flit in which it ends, so a word that the framer has read from the FIFO counts exactly as one still in the FIFO. A word whose last flit is on ``phy<c>_tx_valid`` when ``lclk_rst_n<c>`` is asserted can also set ``LOST``. Writes still in the pool are kept and sent after the reset. The other channels and the fclk domain go on. Acks on its PHY port are ignored until its SYNC echo.
+     - A flit can still be launched at the first edge of the selected clock after the port falls. Channel c stops taking words (``in_ready`` low), takes the words that arrive in the 6 cycles after ``in_ready`` falls, then resets its FIFO, framer and counters. Every marker sent to it and not yet returned counts as returned. ``CHSTAT.LOST`` is set if a marker was outstanding or a word was still held. A word is held from the cycle in which the partition takes it until the PHY takes the flit in which it ends, so a word that the framer has read from the FIFO counts exactly as one still in the FIFO. A word whose last flit is on ``phy<c>_tx_valid`` when ``lclk_rst_n<c>`` is asserted can also set ``LOST``. Writes still in the pool are kept and sent after the reset. The other channels and the fclk domain go on until the pool fills with writes to channel c. ``wr_ready`` then stays low, and epochs wait for channel c's markers, until the reset ends. The rate is kept. Acks on its PHY port are ignored until its SYNC echo.
    * - Rate switch under traffic
-     - The framer finishes the flit in hand, ``phy<c>_tx_valid`` goes low, the clock pauses and restarts at the new rate, and ``phy<c>_tx_half`` changes. No flit is lost, repeated or reordered, and traffic resumes within 64 lclk cycles. Acks that arrive during the pause are counted once the clock runs.
+     - The framer finishes the flit in hand, ``phy<c>_tx_valid`` goes low, the clock pauses and restarts at the new rate, and ``phy<c>_tx_half`` changes. No flit is lost, repeated or reordered, and traffic resumes within 64 cycles of ``lclk_hi<c>`` (64 ns). Acks that arrive during the pause are counted once the clock runs.
    * - The PHY's side of a rate switch
      - The PHY must sample on the clock given by ``phy<c>_tx_half`` and may switch at any time while ``phy<c>_tx_valid`` is low around the change.
    * - AHB access in the first cycle after reset
@@ -477,13 +495,13 @@ The partition's ports keep the top's names without the channel digit
      - A write beat from dispatch, ``{header, byte_en, data}``.
    * - ``in_marker_valid``, ``in_marker_epoch[4:0]``
      - in
-     - Marker lane. A marker beside a beat follows that beat. Alone it is a marker-only word.
+     - Marker lane. A marker beside a beat follows that beat. Alone it is a marker-only word, which the framer carries on the padded middle flit of a lone write without a marker of its own when that flit is still to be built, and otherwise as a marker-only flit. At most 63 markers may be outstanding, taken and not yet returned or flushed. The top keeps at most ``EPOCHS``.
    * - ``in_ready``
      - out
      - Registered credit. Up to 6 words may still arrive in the 6 cycles after it falls, and they are taken. The top's dispatch sends at most 4.
    * - ``mk_return[1:0]``
      - out
-     - Markers returned by the remote in this cycle, 0 to 3. None while either side of the channel is in reset.
+     - Markers returned by the remote in this cycle, 0 to 3. After either reset port falls it can still be non-zero in the cycle after the first ``fclk`` edge that follows the fall, and then stays 0 until the channel is out of reset.
    * - ``mk_flush``
      - out
      - One cycle: every marker sent to this channel and not yet returned counts as returned.
@@ -492,10 +510,10 @@ The partition's ports keep the top's names without the channel digit
      - The top has work for this channel. Opens the lclk root gates.
    * - ``chan_busy``
      - out
-     - The channel holds a word, a marker is outstanding, or a reset or rate switch is in progress. A marker is outstanding from the edge at which it is taken to the end of the cycle in which ``mk_return`` counts it or ``mk_flush`` is high, so ``chan_busy`` is high in every cycle in which ``mk_return`` is not zero. It is high from the second edge after a marker is taken.
+     - Registered. The channel holds a word, a marker is outstanding, or a reset or rate switch is in progress. After either reset port falls it is high from the next ``fclk`` edge. For a rate switch it is high from the edge after the one that takes a ``CHRATE`` write that changes the rate, at least until ``CHSTAT`` bit 0 shows the new rate. A marker is outstanding from the edge at which it is taken to the end of the cycle in which ``mk_return`` counts it or ``mk_flush`` is high, so ``chan_busy`` is high in every cycle in which ``mk_return`` is not zero. It is high from the second edge after a marker is taken.
    * - ``reg_sel``, ``reg_write``, ``reg_addr[2:0]``, ``reg_wdata[31:0]``
      - in
-     - Register access, one cycle, for the channel registers at word offsets 0 to 4.
+     - Register access, one cycle, for the channel registers at word offsets 0 to 4. Offsets 5 to 7 read 0 and ignore writes.
    * - ``reg_rdata[31:0]``, ``reg_ready``
      - out
      - Read data in the cycle after the access. ``reg_ready`` is low while the channel's fclk side is in reset.

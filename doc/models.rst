@@ -288,17 +288,20 @@ Decisions taken in the models
   the flush counts the marker behind it as returned. CHSTAT.LOST is always
   set in that case, since that marker was outstanding.
 * The generation flips when ``lclk_rst_n`` is asserted, or, for
-  ``fclk_rst_n`` alone, when the handshake reaches the lclk side. A reset
-  that starts while the lclk side is already in reset is the same reset
-  and flips nothing.
+  ``fclk_rst_n`` alone, when the handshake reaches the lclk side. In the
+  model, a reset that starts while the lclk side is already in reset is the
+  same reset and flips nothing. The design takes any overlap of a channel's
+  two resets as a cold reset of that channel (*Bosten-WFM interface*,
+  Generation and SYNC).
 * The FIFO read pointer and the acked counter are crossing registers. They
   hold from the assertion of ``lclk_rst_n`` and are reset only together
   with the fclk side, after the drain.
 * In the message model ``mk_return`` may continue while the lclk side is in
   reset and the fclk side has not yet been told, because those markers
   were counted by the remote.
-* A marker-only word is sent as a marker-only flit and is never folded
-  into the header of the next write.
+* In the model, a marker-only word is sent as a marker-only flit and is never
+  folded into the header of the next write. The design may carry it on the
+  padded middle flit of a lone write (*Bosten-WFM interface*, Flit format).
 * An ack word that counts more markers than were sent is an error in the
   model. The clamp in the partition never acts on a good link.
 * The deadlock check of the message model must not pass through a reset.

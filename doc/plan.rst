@@ -5,7 +5,9 @@ Bosten-WFM merges the writes that leave the compute die through one
 die-to-die port and orders them against fence releases. Writes from the L2
 crossbar are spread over four link channels by address. A release from a
 compute unit is acknowledged only when every write accepted before it has been
-acknowledged by the remote die on all four channels. The ports, registers, flit
+acknowledged by the remote die on all four channels, except across a link
+reset, which counts the channel's outstanding markers as returned and reports
+lost writes in ``CHSTAT.LOST``. The ports, registers, flit
 format and outcomes are specified in *Bosten-WFM interface*.
 
 The block is built in ASAP7 at a fabric clock (``fclk``) of 1.06 GHz
@@ -786,19 +788,25 @@ Resets and crossings
      - Asserted asynchronously, released through ``u_rst_sync_*`` in each branch
    * - ``lclk_rst_n0`` to ``lclk_rst_n3`` (partition ``lclk_rst_n``)
      - Link side of channel c
-     - Asserted asynchronously, released through the partition's reset synchronizers
+     - Asserted asynchronously, released through the partition's reset synchronizers, and held for clock control in ``u_clk_ctrl.g_link_rst``
 
 ASAP7 has no scan flop with an asynchronous reset, so functional registers use
-a synchronous reset and only ``wfm_reset_sync`` uses asynchronous flops. The
+a synchronous reset and only ``wfm_reset_sync`` uses asynchronous flops. Each
+reset may assert alone at any time. The partition's ``chan_busy`` leaves a
+flop, so a link reset reaches the top's sleep decision only at ``fclk`` edges.
+Clock control takes each link reset through a reset synchronizer on the
+free-running branch and then a two-stage ``wfm_sync``, so the sleep decision
+sees no asynchronous edge, and a link reset shorter than an ``fclk`` cycle is
+held until that branch has seen it, so the root gate opens for it. The
 outcome of each reset at the ports is given in *Bosten-WFM interface*, sections
 *Outcomes when requests meet* and *Generation and SYNC*. Inside the partition a
 link reset runs in this order:
 
 1. The lclk side enters reset, and its request reaches the ``fclk`` side
    through the reset handshake.
-2. The ``fclk`` side drives ``in_ready`` low and keeps taking the words still on
-   their way for 8 ``fclk`` cycles, so that nothing that has left the pool is
-   dropped.
+2. The ``fclk`` side drives ``in_ready`` low and takes the words that arrive in
+   the 6 cycles after ``in_ready`` falls, so that nothing that has left the
+   pool is dropped.
 3. The ``fclk`` side of the crossings resets (FIFO write side, marker
    counters) and ``mk_flush`` pulses once. ``CHSTAT.LOST`` is set if the FIFO
    or the framer held a word or a marker was outstanding. A word counts as
@@ -866,7 +874,7 @@ the flit in hand and drives ``phy_tx_valid`` low, then the glitch-free mux
 deselects the old clock and selects the new one. ``phy_tx_half`` is a
 registered output on the muxed tree, so it changes at the first edge of the new
 clock. The framer keeps its state across the switch. Traffic must resume within
-64 lclk cycles of the request reaching the lclk side. The sequence takes about
+64 cycles of ``lclk_hi`` (64 ns) of the request reaching the lclk side. The sequence takes about
 ten cycles of the slower clock (synchronizer, last flit, deselect and select
 through the two select flops), so the limit leaves a wide margin.
 
