@@ -85,7 +85,8 @@
       "+test=reset_cold",
       "+test=idle",
       "+test=scan",
-      "+test=wake"
+      "+test=wake",
+      "+test=reset_echo"
     ]
   },
   "spec": "doc/interface.rst",

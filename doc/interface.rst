@@ -376,7 +376,10 @@ that word. Ack words of another generation are ignored.
 The generation flips once at the start of each reset of one side of the
 channel. It does not flip again while the channel is still waiting for the
 echo of its SYNC flit, so two resets within one round trip cannot bring an old
-generation back.
+generation back. No echo is taken while the link side is in reset. After a
+reset that kept the generation, a count-0 word of that generation that the
+PHY still holds also serves as the echo of the new SYNC flit, which is safe
+because no other flit has left in that generation.
 
 Any overlap of the two resets of a channel, however short, is a cold reset of
 that channel. The generation is then loaded with the inverse of bit 31 of the

@@ -796,8 +796,9 @@ reset may assert alone at any time. The partition's ``chan_busy`` leaves a
 flop, so a link reset reaches the top's sleep decision only at ``fclk`` edges.
 Clock control takes each link reset through a reset synchronizer on the
 free-running branch and then a two-stage ``wfm_sync``, so the sleep decision
-sees no asynchronous edge, and a link reset shorter than an ``fclk`` cycle is
-held until that branch has seen it, so the root gate opens for it. The
+sees no asynchronous edge. A link reset shorter than an ``fclk`` cycle, which
+the interface does not ask for, is held until that branch has seen it, so the
+root gate still opens for it. The
 outcome of each reset at the ports is given in *Bosten-WFM interface*, sections
 *Outcomes when requests meet* and *Generation and SYNC*. Inside the partition a
 link reset runs in this order:

@@ -36,7 +36,7 @@ sdc = ["flow/sdc/wfm_channel/shift.sdc"]
 top = "wfm_chan_tb"
 files = ["tb/wfm_ref_pkg.sv", "tb/wfm_tb_pkg.sv", "tb/wfm_tb_link.sv", "tb/wfm_chan_tb.sv"]
 inc = []
-plusargs = ["+test=busy +seed=1", "+test=busy +seed=2", "+test=reset_lclk +seed=1"]
+plusargs = ["+test=busy +seed=1", "+test=busy +seed=2", "+test=reset_lclk +seed=1", "+test=reset_idle +seed=1"]
 defines = []
 timescale = "1ns/1ps"
 

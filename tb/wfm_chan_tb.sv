@@ -175,7 +175,8 @@ module wfm_chan_tb;
           fail($sformatf("mk_return %0d while lclk_rst_n is low", mk_return));
         if (link_reset_edges >= 3 && in_ready)
           fail("in_ready high while lclk_rst_n is low");
-        if (!chan_busy)
+        // chan_busy is registered, so it rises at the first edge after the fall
+        if (link_reset_edges >= 1 && !chan_busy)
           fail("chan_busy low while lclk_rst_n is low");
       end else begin
         link_reset_edges = -1;
@@ -202,6 +203,21 @@ module wfm_chan_tb;
         if (!chan_busy && rise_from < 0)
           rise_from = cycle;
       end
+    end
+  end
+
+  // chan_busy leaves a register, so it changes only at a rising edge of fclk
+  real fclk_rise_ns = -1.0;
+  bit busy_edge_reported = 0;
+
+  always @(posedge fclk)
+    fclk_rise_ns = $realtime;
+
+  always @(chan_busy) begin
+    if (outputs_judged && $realtime != fclk_rise_ns && !busy_edge_reported) begin
+      busy_edge_reported = 1;
+      fail($sformatf("chan_busy changed to %0d at %0.3f ns, between fclk edges (last rising edge at %0.3f ns, lclk_rst_n %0d)",
+                     chan_busy, $realtime, fclk_rise_ns, lclk_rst_n));
     end
   end
 
@@ -403,6 +419,39 @@ module wfm_chan_tb;
     wait_sync(syncs + 1, 1000.0);
   endtask
 
+  // A link reset at an fclk cycle's given fraction after its rising edge, width_ns long. chan_busy
+  // must rise within a few edges, and the channel must send a SYNC flit.
+  task automatic link_pulse(real phase, real width_ns);
+    int syncs;
+    int edges;
+    real period;
+    period = (fclk_slow_ns > 0.0) ? fclk_slow_ns : fclk_period_ns;
+    syncs = sync_count[0];
+    @(posedge fclk);
+    #(phase * period);
+    $display("[%0.3f ns] lclk_rst_n falls %0.2f of an fclk cycle after its edge, for %0.1f ns", $realtime, phase, width_ns);
+    gens.side_reset(0, $realtime, 20.0);
+    fence.channel_reset(0, $realtime + 16.0 * period);
+    link_reset_seen = 1;
+    lclk_rst_n = 1'b0;
+    edges = 0;
+    fork
+      begin
+        #(width_ns);
+        lclk_rst_n = 1'b1;
+      end
+      begin
+        while (!chan_busy && edges < 8) begin
+          @(posedge fclk);
+          edges++;
+        end
+      end
+    join
+    if (!chan_busy)
+      fail($sformatf("chan_busy still low %0d fclk edges after lclk_rst_n fell", edges));
+    wait_sync(syncs + 1, 1000.0);
+  endtask
+
   // Runs
 
   // Returns at period_ns, across a rate switch, then with fclk slower than lclk_hi. A slow fclk
@@ -464,6 +513,25 @@ module wfm_chan_tb;
       hold_for_fall = 0;
       traffic(600.0, 40);
       wait_idle(3000.0);
+    end
+    fclk_slow_ns = 0.0;
+  endtask
+
+  // Link resets of an idle channel, so that chan_busy is low when lclk_rst_n falls between fclk
+  // edges. Every other reset lasts one cycle of the slowest clock that it reaches. fclk runs at
+  // period_ns, then slowed.
+  task automatic run_reset_idle();
+    $display("[%0.3f ns] link resets while idle", $realtime);
+    for (int turn = 0; turn < 2; turn++) begin
+      real period;
+      fclk_slow_ns = (turn == 0) ? 0.0 : 6.5;
+      period = (turn == 0) ? fclk_period_ns : fclk_slow_ns;
+      for (int i = 0; i < 8; i++) begin
+        wait_idle(3000.0);
+        link_pulse(0.1 + 0.1 * i, (i % 2 == 0) ? 14.0 * period : ((period > 2.0) ? period : 2.0));
+        queue_burst(12, 20);
+        wait_idle(3000.0);
+      end
     end
     fclk_slow_ns = 0.0;
   endtask
@@ -538,6 +606,7 @@ module wfm_chan_tb;
     case (test_name)
       "busy": run_busy();
       "reset_lclk": run_reset_lclk();
+      "reset_idle": run_reset_idle();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -1668,6 +1668,80 @@ module wfm_tb;
     check_quiet_registers();
   endtask
 
+  // A link reset whose fall is swept in 0.1 ns steps from the edge at which the readies fall for
+  // the fclk root gate, one cycle before the last gated edge, to about three cycles after that
+  // edge. A write to the channel and a release are offered in the next cycle. Pulses alternate
+  // between 10 ns and one lclk_lo cycle.
+  task automatic reset_at_gate_close();
+    int steps;
+    int delivered;
+    $display("[%0.3f ns] link resets as the fclk root gate closes", $realtime);
+    remote_delay_ns = 20.0;
+    steps = int'($floor(4.0 * fclk_period_ns / 0.1)) + 1;
+    delivered = 0;
+    offer_write_then_release(0, 24);
+    for (int step = 0; step < steps; step++) begin
+      int c;
+      int syncs;
+      int id;
+      real offset_ns;
+      real width_ns;
+      real gate_edge_ns;
+      c = step % CHANNELS;
+      offset_ns = -fclk_period_ns + 0.1 * step;
+      width_ns = (step % 2 == 0) ? 10.0 : 2.0;
+
+      // the readies fall one cycle before the last gated edge
+      wait (wr_ready);
+      fork
+        @(negedge wr_ready);
+        #(1500.0);
+      join_any
+      if (wr_ready) begin
+        fail("block did not go to sleep within 1500 ns of the last step");
+        break;
+      end
+      gate_edge_ns = $realtime + fclk_period_ns;
+
+      // reset, then a write and a release in the next cycle
+      #(gate_edge_ns + offset_ns - $realtime);
+      syncs = sync_count[c];
+      $display("[%0.3f ns] channel %0d: lclk_rst_n falls %0.3f ns after the last gated edge, for %0.1f ns", $realtime, c,
+               offset_ns, width_ns);
+      assert_link_reset(c);
+      id = fence.writes.size();
+      write_mode = 3;
+      write_channel = c;
+      write_requests = 1;
+      release_units.push_back(25 + step % 8);
+      #(width_ns);
+      lclk_rst_n[c] = 1'b1;
+      wait_sync(c, syncs + 1, 1000.0);
+      wait_delivered(1000.0);
+
+      // The release need not cover the write, so wait for the write itself. A channel may lose
+      // it only if the partition took it before the reset stopped the channel, and LOST says so.
+      begin
+        real deadline;
+        deadline = $realtime + 500.0;
+        while (id < fence.writes.size() && !fence.writes[id].received && $realtime < deadline)
+          @(negedge fclk);
+      end
+      if (id >= fence.writes.size()) begin
+        fail($sformatf("channel %0d: write offered after the reset was never accepted", c));
+      end else if (fence.writes[id].received) begin
+        delivered++;
+      end else begin
+        $display("[%0.3f ns] channel %0d: write %0d lost", $realtime, c, id);
+        lost_required[c] = 1;
+      end
+      check_lost(c);
+    end
+    $display("[%0.3f ns] %0d of %0d writes offered after a reset at the gate reached the link", $realtime, delivered,
+             steps);
+    remote_delay_ns = 100.0;
+  endtask
+
   task automatic run_idle();
     real idle_start;
     int syncs;
@@ -1794,6 +1868,7 @@ module wfm_tb;
         wait_asleep(1500.0);
       end
     end
+    reset_at_gate_close();
     drain(2000.0);
     check_quiet_registers();
   endtask
@@ -1973,6 +2048,182 @@ module wfm_tb;
     check_quiet_registers();
   endtask
 
+  // Resets timed against the SYNC echo
+
+  // falling edge of channel c's lclk_hi nearest to a time
+  function automatic real hi_fall_near(int channel, real time_ns);
+    real origin;
+    origin = lclk_offset_ns[channel] + 0.5;
+    return origin + $floor(time_ns - origin + 0.5);
+  endfunction
+
+  // the remote hands its held words to the PHY at the falling edge of lclk_hi at echo_ns
+  task automatic release_echo(int channel, real echo_ns);
+    #(echo_ns - 0.25 - $realtime);
+    ack_hold[channel] = 0;
+  endtask
+
+  // A reset of one side on every channel, 10 ns long, whose SYNC echoes the remote holds back.
+  // Every echo is due once this returns.
+  task automatic sync_with_echo_held(bit fabric);
+    int syncs[CHANNELS];
+    real deadline;
+    for (int c = 0; c < CHANNELS; c++) begin
+      ack_hold[c] = 1;
+      syncs[c] = sync_count[c];
+    end
+    if (fabric) begin
+      assert_fabric_reset();
+    end else begin
+      for (int c = 0; c < CHANNELS; c++)
+        assert_link_reset(c);
+    end
+    #10.0;
+    if (fabric) begin
+      release_fabric_reset();
+    end else begin
+      lclk_rst_n = 4'b1111;
+      $display("[%0.3f ns] lclk_rst_n released on every channel", $realtime);
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      sync_due_ns[c] = $realtime;
+
+    // wait for each SYNC flit
+    deadline = $realtime + 1000.0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      while (sync_count[c] == syncs[c] && $realtime < deadline)
+        @(negedge fclk);
+      if (sync_count[c] == syncs[c])
+        fail($sformatf("channel %0d: no SYNC flit after the reset", c));
+    end
+    wait_ns(remote_delay_ns + 2.0);
+  endtask
+
+  // A reset reaches the link side up to one fclk cycle and three cycles of the clock in use after
+  // the port falls, and the echo takes one more cycle to be seen. Either generation is right
+  // for a reset that falls within that time before the echo.
+  task automatic generation_open_near_echo(int channel, real echo_ns, real reset_ns);
+    real cycle_ns;
+    cycle_ns = chan_half[channel] ? 2.0 : 1.0;
+    if (echo_ns - reset_ns < fclk_period_ns + 4.0 * cycle_ns)
+      gens.known[channel] = 0;
+  endtask
+
+  // lclk_rst_n of one channel offset_ns after its held echo reaches the PHY, 10 ns long
+  task automatic link_reset_at_echo(int channel, real offset_ns);
+    real echo_ns;
+    @(negedge lclk_hi[channel]);
+    echo_ns = $realtime + 2.0;
+    fork
+      release_echo(channel, echo_ns);
+    join_none
+    #(echo_ns + offset_ns - $realtime);
+    $display("[%0.3f ns] channel %0d: lclk_rst_n falls %0.3f ns after the echo", $realtime, channel, offset_ns);
+    assert_link_reset(channel);
+    generation_open_near_echo(channel, echo_ns, $realtime);
+    #10.0;
+    lclk_rst_n[channel] = 1'b1;
+    sync_due_ns[channel] = $realtime;
+  endtask
+
+  // fclk_rst_n offset_ns after channel 0's echo. Each further channel's echo is about 3 ns
+  // earlier, so its offset is about 3 ns larger.
+  task automatic fabric_reset_at_echo(real offset_ns);
+    real echo_ns[CHANNELS];
+    real reset_ns;
+    @(negedge lclk_hi[0]);
+    echo_ns[0] = $realtime + 12.0;
+    for (int c = 1; c < CHANNELS; c++)
+      echo_ns[c] = hi_fall_near(c, echo_ns[0] - 3.0 * c);
+    reset_ns = echo_ns[0] + offset_ns;
+    fork
+      release_echo(0, echo_ns[0]);
+      release_echo(1, echo_ns[1]);
+      release_echo(2, echo_ns[2]);
+      release_echo(3, echo_ns[3]);
+    join_none
+    #(reset_ns - $realtime);
+    $display("[%0.3f ns] fclk_rst_n falls %0.3f %0.3f %0.3f %0.3f ns after the echoes of channels 0 to 3", $realtime,
+             reset_ns - echo_ns[0], reset_ns - echo_ns[1], reset_ns - echo_ns[2], reset_ns - echo_ns[3]);
+    assert_fabric_reset();
+    for (int c = 0; c < CHANNELS; c++)
+      generation_open_near_echo(c, echo_ns[c], reset_ns);
+    #10.0;
+    release_fabric_reset();
+    for (int c = 0; c < CHANNELS; c++)
+      sync_due_ns[c] = $realtime;
+  endtask
+
+  // Two writes on every channel, offered as the reset ends so that they wait for the echo, then
+  // a release behind them once each channel has its SYNC and echo.
+  task automatic traffic_after_sync(int syncs[CHANNELS], int unit);
+    write_mode = 3;
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_channel = c;
+      write_requests = 2;
+      while (write_requests != 0)
+        @(negedge fclk);
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      wait_sync(c, syncs[c] + 1, 1000.0);
+
+    // the SYNC flit shows which generation the reset left
+    for (int c = 0; c < CHANNELS; c++) begin
+      gens.gen[c] = links[c].gen;
+      gens.known[c] = 1;
+    end
+    release_units.push_back(unit);
+    wait_delivered(1000.0);
+  endtask
+
+  // Link resets swept from the echo's arrival to 3 cycles of the clock in use after it, at both
+  // rates, then fclk_rst_n swept from 8 ns before the echo to 4 ns after it, in eighths of a
+  // lclk_hi cycle. Every reset must end in a SYNC flit, and data only after its echo.
+  task automatic run_reset_echo();
+    int syncs[CHANNELS];
+    int unit;
+    $display("[%0.3f ns] resets as the SYNC echo arrives", $realtime);
+    remote_delay_ns = 20.0;
+    unit = 0;
+
+    for (int rate = 0; rate < 2; rate++) begin
+      real cycle_ns;
+      if (rate == 1)
+        set_rate_all(1);
+      cycle_ns = (rate == 0) ? 1.0 : 2.0;
+      $display("[%0.3f ns] link resets at %s rate", $realtime, (rate == 0) ? "full" : "half");
+      for (int step = 0; step * CHANNELS < 25; step++) begin
+        real offsets[CHANNELS];
+        for (int c = 0; c < CHANNELS; c++)
+          offsets[c] = ((step * CHANNELS + c) % 25) * cycle_ns / 8.0;
+        sync_with_echo_held(0);
+        for (int c = 0; c < CHANNELS; c++)
+          syncs[c] = sync_count[c];
+        fork
+          link_reset_at_echo(0, offsets[0]);
+          link_reset_at_echo(1, offsets[1]);
+          link_reset_at_echo(2, offsets[2]);
+          link_reset_at_echo(3, offsets[3]);
+        join
+        traffic_after_sync(syncs, unit);
+        unit = (unit + 1) % UNITS;
+      end
+    end
+
+    $display("[%0.3f ns] fabric resets", $realtime);
+    for (int step = 0; step < 32; step++) begin
+      sync_with_echo_held(1);
+      for (int c = 0; c < CHANNELS; c++)
+        syncs[c] = sync_count[c];
+      fabric_reset_at_echo(-8.0 + 0.125 * step);
+      traffic_after_sync(syncs, unit);
+      unit = (unit + 1) % UNITS;
+    end
+    remote_delay_ns = 100.0;
+    drain(3000.0);
+    check_quiet_registers();
+  endtask
+
   // Main sequence
 
   initial begin : main
@@ -2019,6 +2270,7 @@ module wfm_tb;
       "idle": run_idle();
       "scan": run_scan();
       "wake": run_wake();
+      "reset_echo": run_reset_echo();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

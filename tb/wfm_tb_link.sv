@@ -113,8 +113,19 @@ module wfm_tb_link #(
     misses_before = '{links[CHANNEL].flits_skipped, links[CHANNEL].flits_disordered, links[CHANNEL].flits_repeated,
                       fence.lost_count[CHANNEL], fence.reorder_count[CHANNEL], fence.duplicate_count[CHANNEL]};
 
-    // non-SYNC flits wait for the echo
-    if (flit[255:254] != KIND_SYNC && !echo_published[CHANNEL])
+    // first flit after a reset that the test marked
+    if (sync_due_ns[CHANNEL] >= 0.0 && launch_ns > sync_due_ns[CHANNEL]) begin
+      sync_due_ns[CHANNEL] = -1.0;
+      if (flit[255:254] != KIND_SYNC || flit[244:240] != 5'd0)
+        fail($sformatf("channel %0d: first flit after the reset is of kind %0d with sequence %0d, not a SYNC with sequence 0",
+                       CHANNEL, flit[255:254], flit[244:240]));
+    end
+
+    // Non-SYNC flits wait for the echo. A reset that starts before the channel has taken the
+    // last echo keeps the generation, so the count-0 word of that generation that the PHY
+    // still holds is an echo of the new SYNC flit as well.
+    if (flit[255:254] != KIND_SYNC && !echo_published[CHANNEL] &&
+        !(rx_valid && rx_ack == ack_word(links[CHANNEL].gen, 0)))
       fail($sformatf("channel %0d: flit of kind %0d sent before the SYNC echo", CHANNEL, flit[255:254]));
     if (flit[255:254] != KIND_SYNC && waiting_first_after_sync) begin
       waiting_first_after_sync = 0;

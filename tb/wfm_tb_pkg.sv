@@ -46,6 +46,9 @@ package wfm_tb_pkg;
   bit echo_published[CHANNELS];
   int sync_count[CHANNELS];
 
+  // a test sets this when a reset ends: the first flit launched after it must be a SYNC
+  real sync_due_ns[CHANNELS];
+
   // ack words at the PHY
   bit ack_hold[CHANNELS];
   int marker_shown[CHANNELS];
@@ -112,6 +115,7 @@ package wfm_tb_pkg;
       remote_markers[c] = 0;
       echo_published[c] = 0;
       sync_count[c] = 0;
+      sync_due_ns[c] = -1.0;
       ack_hold[c] = 0;
       marker_shown[c] = 0;
       held_change_ns[c] = -1.0;
