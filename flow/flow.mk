@@ -212,7 +212,7 @@ $(1)-final: $(1)-$(if $(8),eco,route)
 endef
 
 $(eval $(call late_stages,chan,$(CHAN_WORK),$(CHAN_RESULTS),CHAN_LATE_ORFS,$(addprefix $(CURDIR)/flow/wfm_channel/,cts_prepare.tcl config.mk)))
-$(eval $(call late_stages,top,$(TOP_WORK),$(TOP_RESULTS),TOP_LATE_ORFS,$(addprefix $(CURDIR)/flow/bosten_wfm/,cts_prepare.tcl cts_repair.tcl fclk_trim.tcl setup_after_shift.tcl scan_clock.tcl strip_row.tcl config.mk) $(CURDIR)/flow/common/clock_chain.tcl,$(CURDIR)/flow/bosten_wfm/grt_layers.tcl,$(CURDIR)/flow/bosten_wfm/setup_after_shift.tcl,eco))
+$(eval $(call late_stages,top,$(TOP_WORK),$(TOP_RESULTS),TOP_LATE_ORFS,$(addprefix $(CURDIR)/flow/bosten_wfm/,cts_prepare.tcl cts_repair.tcl fclk_trim.tcl setup_after_shift.tcl scan_clock.tcl scan_gap.tcl strip_row.tcl config.mk) $(CURDIR)/flow/common/clock_chain.tcl,$(CURDIR)/flow/bosten_wfm/grt_layers.tcl,$(CURDIR)/flow/bosten_wfm/setup_after_shift.tcl,eco))
 
 # The top's ECO on the routed database: threshold-voltage swaps on the paths
 # that extracted timing still fails, with no wire moved (flow/common/eco_vt.tcl).
@@ -221,7 +221,9 @@ $(eval $(call late_stages,top,$(TOP_WORK),$(TOP_RESULTS),TOP_LATE_ORFS,$(addpref
 # A second session then gives the hold misses that the swaps leave a delay
 # cell each and routes the nets that change (flow/common/eco_hold.tcl).
 ECO_SCRIPTS = $(addprefix $(CURDIR)/flow/common/,eco_vt.tcl eco_extract.tcl eco_common.tcl slack.tcl clock_chain.tcl \
-  eco_hold.tcl eco_hold_find.tcl eco_session.tcl eco_shift_cells.tcl shift_case.tcl supply_tie.tcl)
+  eco_hold.tcl eco_hold_find.tcl eco_session.tcl eco_shift_cells.tcl shift_case.tcl supply_tie.tcl) \
+  $(addprefix $(CURDIR)/flow/bosten_wfm/,eco_clock_balance.tcl scan_gap.tcl config.mk) \
+  $(CHAN_VIEWS)/wfm_channel_slow_fclk.txt
 
 .PHONY: top-eco
 top-eco: top-route

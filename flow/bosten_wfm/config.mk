@@ -138,6 +138,13 @@ export SKIP_GATE_CLONING = 1
 # The ECO's slew rounds aim 20 ps under the 320 ps limit on extracted wires
 # (Bosten-WFM plan, Slew margin)
 export WFM_ECO_SLEW_TARGET = 300
+# The ECO's clock balance on extracted wires (flow/bosten_wfm/eco_clock_balance.tcl):
+# fclk skew across the hierarchy 8 ps under the 100 ps target, since its
+# partition latencies come from the views' constraints, which drive the fclk
+# pin ideally; each scan_clk pin no later than 3 ps before its fclk pin at FF
+export WFM_ECO_CLOCK_BALANCE = $(WFM_ROOT)/flow/bosten_wfm/eco_clock_balance.tcl
+export WFM_ECO_FCLK_SKEW_TARGET = 92
+export WFM_ECO_SCAN_PIN_TOLERANCE = 2
 include $(WFM_ROOT)/flow/common/late.mk
 # Repair after the tree with the kit's delay cells for hold (cts_repair.tcl
 # here, which then runs the shared one)

@@ -31,6 +31,18 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set split_nets 0
 set group_buffers 0
+
+# Keep the registers that stand for the SRAM clock pins on their leaf nets,
+# since each SRAM's pin follows its register's net (flow/common/cts_repair.tcl)
+# and gets a leaf buffer of its own only on a tree leaf. Split into groups on
+# release-4's first tree, eight pool SRAM pins joined two group nets
+# behind one leaf and took the clock about 75 ps after the pool's registers.
+set sram_proxies [dict create]
+if { [info exists ::macro_clock_pins] } {
+  foreach pair $::macro_clock_pins {
+    dict set sram_proxies [[[lindex $pair 1] getInst] getName] 1
+  }
+}
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL" } {
     continue
@@ -45,7 +57,8 @@ foreach net [$block getNets] {
   set sinks {}
   set reach 0.0
   foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]] } {
+    if { ![$iterm isInputSignal] || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]] ||
+         [dict exists $sram_proxies [[$iterm getInst] getName]] } {
       continue
     }
     lassign [$iterm getAvgXY] found x y

@@ -19,33 +19,7 @@ proc wfm_scan_location { iterm dx dy } {
   return [list [expr { double($x) / $micron + $dx }] [expr { double($y) / $micron + $dy }]]
 }
 
-# Clock arrival at a partition pin at one corner, read from the launch side of
-# a hold path from it, where the early derate applies to both pins alike
-# (the pin properties mix corners and derates)
-proc wfm_scan_arrival { pin scene } {
-  set file $::env(RESULTS_DIR)/scan_clock_path.txt
-  report_checks -from [get_pins $pin] -path_delay min -scenes $scene \
-    -format full_clock_expanded -digits 2 > $file
-  set stream [open $file]
-  set text [read $stream]
-  close $stream
-  file delete $file
-  foreach line [split $text "\n"] {
-    if { [regexp {^\s*\S+\s+(\S+)\s+\^\s+(\S+)\s+\(} $line all time name] && $name eq $pin } {
-      return $time
-    }
-  }
-  error "scan_clock: no clock arrival at $pin in $scene"
-}
-
-# Gap of one partition: scan_clk pin less fclk pin, at SS and at FF
-proc wfm_scan_gaps { partition } {
-  set gaps {}
-  foreach scene [sta::scenes] {
-    lappend gaps [expr { [wfm_scan_arrival $partition/scan_clk $scene] - [wfm_scan_arrival $partition/fclk $scene] }]
-  }
-  return $gaps
-}
+source $::env(WFM_ROOT)/flow/bosten_wfm/scan_gap.tcl
 
 proc wfm_scan_report { label } {
   set worst 0.0

@@ -71,6 +71,15 @@ proc eco_flavour { name vt } {
 set faster {R L L SL}
 set slower {SL L L R}
 
+# The flavour one step along STEPS from a master's own, or none
+proc eco_next_vt { cell steps } {
+  set vt [eco_vt $cell]
+  if { $vt eq "" || ![dict exists $steps $vt] || [dict get $steps $vt] eq $vt } {
+    return ""
+  }
+  return [dict get $steps $vt]
+}
+
 # Standard cells and SL cells now
 proc eco_counts { } {
   set cells 0
@@ -206,6 +215,26 @@ eco_summary before
 lassign [eco_counts] cells sl
 record "eco_vt: $cells standard cells, $sl SL before"
 
+# A level's own clock balance on the extracted wires, ahead of every other
+# round; it may also define eco_clock_guard_state and eco_clock_guard, which
+# then judge every clock-buffer swap below
+if { [info exists ::env(WFM_ECO_CLOCK_BALANCE)] && $::env(WFM_ECO_CLOCK_BALANCE) ne "" } {
+  source $::env(WFM_ECO_CLOCK_BALANCE)
+  eco_summary balanced
+}
+proc eco_guard_state { } {
+  if { [info procs eco_clock_guard_state] eq "" } {
+    return {}
+  }
+  return [eco_clock_guard_state]
+}
+proc eco_guard_kept { before } {
+  if { [info procs eco_clock_guard] eq "" } {
+    return 1
+  }
+  return [eco_clock_guard $before]
+}
+
 # One cell one step along STEPS unless it already has flavour LAST, its
 # slack of kind OTHER is under GUARD, or an SL swap would pass the SL share;
 # returns 1 if it was swapped
@@ -333,13 +362,13 @@ proc eco_clock_rounds { kind } {
       set inst [sta::find_instance $inst_name]
       set cell [get_property $inst ref_name]
       set vt [eco_vt $cell]
-      set steps [expr { $direction eq "launch" ? $launch_steps : $capture_steps }]
-      if { $vt eq "" || ![dict exists $steps $vt] || [dict get $steps $vt] eq $vt } {
+      set target [eco_next_vt $cell [expr { $direction eq "launch" ? $launch_steps : $capture_steps }]]
+      if { $target eq "" } {
         continue
       }
-      set target [dict get $steps $vt]
       set setup_before [eco_worst $slow max]
       set hold_before [eco_worst $fast min]
+      set guard_before [eco_guard_state]
       eco_swap $inst [eco_flavour $cell $target]
       set setup_after [eco_worst $slow max]
       set hold_after [eco_worst $fast min]
@@ -347,6 +376,10 @@ proc eco_clock_rounds { kind } {
         set keep [expr { $setup_after > $setup_before && $hold_after >= min($hold_guard, $hold_before) }]
       } else {
         set keep [expr { $hold_after > $hold_before && $setup_after >= min(0.0, $setup_before) }]
+      }
+      if { $keep && ![eco_guard_kept $guard_before] } {
+        record "eco_vt: $kind clock $inst_name $direction $vt to $target not kept, the level's clock guard refused it"
+        set keep 0
       }
       if { $keep } {
         incr swaps
@@ -516,17 +549,19 @@ proc eco_shift_clock_rounds { } {
       set inst [sta::find_instance $inst_name]
       set cell [get_property $inst ref_name]
       set vt [eco_vt $cell]
-      if { $vt eq "" || ![dict exists $faster $vt] } {
+      set target [eco_next_vt $cell $faster]
+      if { $target eq "" } {
         continue
       }
-      set target [dict get $faster $vt]
       set setup_before [eco_worst $slow max]
       set hold_before [eco_worst $fast min]
+      set guard_before [eco_guard_state]
       eco_swap $inst [eco_flavour $cell $target]
       set setup_after [eco_worst $slow max]
       set hold_after [eco_worst $fast min]
       set worst_after ""
-      if { $setup_after >= min(0.0, $setup_before) && $hold_after >= min(0.0, $hold_before) } {
+      if { $setup_after >= min(0.0, $setup_before) && $hold_after >= min(0.0, $hold_before) && \
+        [eco_guard_kept $guard_before] } {
         orfs_write_db $odb
         set worst_after [eco_shift_worst [lindex [eco_shift_session $odb $limit try_$swaps] 1] $limit]
       }
