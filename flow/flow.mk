@@ -222,7 +222,7 @@ $(eval $(call late_stages,top,$(TOP_WORK),$(TOP_RESULTS),TOP_LATE_ORFS,$(addpref
 # cell each and routes the nets that change (flow/common/eco_hold.tcl).
 ECO_SCRIPTS = $(addprefix $(CURDIR)/flow/common/,eco_vt.tcl eco_extract.tcl eco_common.tcl slack.tcl clock_chain.tcl \
   eco_hold.tcl eco_hold_find.tcl eco_session.tcl eco_shift_cells.tcl shift_case.tcl supply_tie.tcl) \
-  $(addprefix $(CURDIR)/flow/bosten_wfm/,eco_clock_balance.tcl scan_gap.tcl config.mk) \
+  $(addprefix $(CURDIR)/flow/bosten_wfm/,eco_clock_balance.tcl eco_scan_gaps.tcl scan_gap.tcl config.mk) \
   $(CHAN_VIEWS)/wfm_channel_slow_fclk.txt
 
 .PHONY: top-eco
