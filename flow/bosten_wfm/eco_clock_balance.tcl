@@ -83,6 +83,19 @@ set ::balance_top_pins [lmap pin $::balance_top_pins {
 }]
 record "eco_clock_balance: [llength $::balance_top_pins] fclk sinks at the top, $memories of them memory clock pins"
 
+# The top's latest fclk sink at SS
+proc balance_latest_sink { } {
+  set latest ""
+  foreach pin $::balance_top_pins {
+    set time [balance_latency $pin]
+    if { $latest eq "" || $time > $latest_time } {
+      set latest $pin
+      set latest_time $time
+    }
+  }
+  return $latest
+}
+
 # The top's earliest and latest fclk sinks at SS
 proc balance_top_sinks { } {
   set times [lmap pin $::balance_top_pins { balance_latency $pin }]
@@ -238,29 +251,81 @@ for { set round 1 } { $round <= 4 * $max_rounds } { incr round } {
   }
 }
 
+# The latest top sink's branch, nearest buffer first, one step faster at a
+# time, under the same rules
+set tried [dict create]
+for { set round 1 } { $round <= 4 * $max_rounds } { incr round } {
+  set skew_before [balance_skew]
+  if { $skew_before <= $balance_skew_target } {
+    break
+  }
+  set latest [balance_latest_sink]
+  set latest_name [get_full_name $latest]
+  set improved 0
+  foreach inst [wfm_clock_chain [sta::sta_to_db_pin $latest]] {
+    set inst_name [$inst getName]
+    if { [dict exists $tried $inst_name] } {
+      continue
+    }
+    dict set tried $inst_name 1
+    set inst [sta::find_instance $inst_name]
+    set cell [get_property $inst ref_name]
+    set vt [eco_vt $cell]
+    set target [eco_next_vt $cell $faster]
+    if { $target eq "" || ($target eq "SL" && $sl + 1 > $slvt_share * $cells) } {
+      continue
+    }
+    set setup_before [eco_worst $slow max]
+    set hold_before [eco_worst $fast min]
+    eco_swap $inst [eco_flavour $cell $target]
+    set skew_after [balance_skew]
+    set setup_after [eco_worst $slow max]
+    set hold_after [eco_worst $fast min]
+    set keep [expr { $skew_after < $skew_before - 0.05 && $setup_after >= min(0.0, $setup_before) - 0.05 && \
+      $hold_after >= min(0.0, $hold_before) - 0.05 }]
+    record [format "eco_clock_balance: skew %s above %s %s to %s, skew %.1f to %.1f ps, worst setup %.1f to %.1f ps, worst hold %.1f to %.1f ps, %s" \
+      $inst_name $latest_name $vt $target $skew_before $skew_after $setup_before $setup_after $hold_before $hold_after \
+      [expr { $keep ? "kept" : "not kept" }]]
+    if { $keep } {
+      if { $target eq "SL" } {
+        incr sl
+      }
+      incr balance_swaps
+      set improved 1
+      break
+    }
+    eco_swap $inst $cell
+  }
+  if { !$improved } {
+    record [format "eco_clock_balance: skew round %d, %.1f ps, no buffer above %s left to try" $round $skew_before $latest_name]
+    break
+  }
+}
+
 # Scan gaps
 # A partition whose scan_clk pin is later than WFM_ECO_SCAN_PIN_TOLERANCE
-# after its aim at FF takes every buffer of its own scan_clk branch (its
-# delay chain and leaf) one step faster; one that is earlier at SS than the
-# tree stage's bound takes them one step slower. scan_clk is held at 0 outside
-# shift, so these cells time nothing in the full mode; a shift session reads
-# the gaps before and after, and the shift rounds that follow judge shift hold
-# on the result.
+# after its aim at FF takes the buffers of its own scan_clk branch (its delay
+# chain and leaf) one step faster; one that is earlier at SS than the tree
+# stage's bound takes them one step slower. A shift session reads the gaps
+# with every buffer of the branch swapped, and the swaps then kept are as
+# many as that move shows to be needed, nearest the pin first; a last session
+# reads the result. scan_clk is held at 0 outside shift, so these cells time
+# nothing in the full mode, and the shift rounds that follow judge shift hold.
+# On release-4's first ECO, all seven of u_chan2's chain cells slower took
+# its pin from -22.2 to +1.9 ps at FF, where two were enough for the SS bound.
 set ceiling [expr { -$balance_scan_lead + $balance_scan_tolerance }]
 set gaps [balance_scan_gaps before]
-set scan_swaps 0
+set swapped_branches [dict create]
 foreach partition $wfm_partitions {
   lassign [dict get $gaps $partition] gap_slow gap_fast
   if { $gap_fast > $ceiling } {
     set steps $faster
-    set word faster
   } elseif { $gap_slow < $balance_scan_floor } {
     set steps $slower
-    set word slower
   } else {
     continue
   }
-  set done 0
+  set branch {}
   foreach inst_name [balance_chain $partition scan_clk] {
     set inst [sta::find_instance $inst_name]
     if { [llength [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]] \
@@ -278,15 +343,47 @@ foreach partition $wfm_partitions {
     } elseif { [eco_vt $cell] eq "SL" } {
       incr sl -1
     }
-    record "eco_clock_balance: scan $partition $inst_name [eco_vt $cell] to $target"
-    incr done
+    lappend branch [list $inst $cell $target]
   }
-  record [format "eco_clock_balance: scan %s, %+.1f ps at FF and %+.1f ps at SS, %d buffers of its branch %s" \
-    $partition $gap_fast $gap_slow $done $word]
-  incr scan_swaps $done
+  if { [llength $branch] > 0 } {
+    dict set swapped_branches $partition [list $steps $branch]
+  }
 }
-incr balance_swaps $scan_swaps
-if { $scan_swaps > 0 } {
+if { [dict size $swapped_branches] > 0 } {
+  set trial [balance_scan_gaps trial]
+  dict for {partition entry} $swapped_branches {
+    lassign $entry steps branch
+    lassign [dict get $gaps $partition] gap_slow gap_fast
+    lassign [dict get $trial $partition] trial_slow trial_fast
+    set count [llength $branch]
+    if { $steps eq $faster } {
+      set need [expr { $gap_fast - $ceiling }]
+      set move [expr { ($gap_fast - $trial_fast) / $count }]
+    } else {
+      set need [expr { $balance_scan_floor - $gap_slow + 1.0 }]
+      set move [expr { ($trial_slow - $gap_slow) / $count }]
+    }
+    set keep $count
+    if { $move > 0.0 } {
+      set keep [expr { min($count, int(ceil($need / $move))) }]
+    }
+    foreach item [lrange $branch $keep end] {
+      lassign $item inst cell target
+      eco_swap $inst $cell
+      if { $target eq "SL" } {
+        incr sl -1
+      } elseif { [eco_vt $cell] eq "SL" } {
+        incr sl
+      }
+    }
+    foreach item [lrange $branch 0 [expr { $keep - 1 }]] {
+      lassign $item inst cell target
+      record "eco_clock_balance: scan $partition [get_full_name $inst] [eco_vt $cell] to $target"
+    }
+    record [format "eco_clock_balance: scan %s, %+.1f ps at FF and %+.1f ps at SS; all %d buffers %s read %+.1f and %+.1f ps, %d kept" \
+      $partition $gap_fast $gap_slow $count [expr { $steps eq $faster ? "faster" : "slower" }] $trial_fast $trial_slow $keep]
+    incr balance_swaps $keep
+  }
   set gaps [balance_scan_gaps after]
 }
 
