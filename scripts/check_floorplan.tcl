@@ -424,7 +424,8 @@ if { $level == "wfm_channel" } {
 }
 
 # Scan: every functional flop is a scan flop, except the reset synchronizers
-# and the rate mux's select, wake and hand-over flops on the raw PHY clocks
+# (flops with an asynchronous reset driven from a reset port) and the rate
+# mux's select, wake and hand-over flops on the raw PHY clocks
 proc reaches_port { iterm port_pattern } {
   set net [$iterm getNet]
   for { set depth 0 } { $net != "NULL" && $depth < 1000 } { incr depth } {
@@ -455,7 +456,8 @@ foreach inst [$block getInsts] {
       lappend faults "$name: SE is not on scan_en"
     }
   } elseif { [regexp {^DFF} $master] } {
-    if { [regexp {^DFFASR} $master] && [regexp {(^|/)u_rst_sync_} $name] } {
+    if { [regexp {^DFFASR} $master] && ([regexp {(^|/)u_rst_sync_} $name] || \
+        [reaches_port [$inst findITerm RESETN] {_rst_n[0-9]*$}]) } {
       dict incr kept "reset synchronizer"
     } elseif { $level == "wfm_channel" && [regexp {^u_lclk_mux/|wake} $name] \
         && [reaches_port [$inst findITerm CLK] {^lclk_(hi|lo)$}] } {
