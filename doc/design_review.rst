@@ -66,7 +66,7 @@ before).
      - medium
      - The free-running ``fclk`` branch (AHB, wake) arrived at about 200 ps and the gated branch at about 500 ps. The AHB port registers were 246 ps early against a 47 ps window, with about 300 ps of skew into gated logic against the 100 ps cap.
      - Free branch built from the same cells (a clock gate tied on) and balanced to the gated branch's mean within 20 ps at SS and FF.
-     - On run top-6 the flow left the free branch untimed (the kit's ICG view) and the tree builder padded it 300 ps late: sign-off failed the AHB output budget (``hrdata`` -134 ps) and port-register skew (``u_regs`` up to 316 ps after the mean). The tree stage now rebuilds the free branch to the gated registers' mean. On run top-7 the free branch's mean is 564.5 ps against 573.7 ps (estimated wires), ``hrdata`` meets its budget, and port-register skew is down to 98 ps at SS (``u_release/input_valid_q``, 45 of 524 registers over the 47 ps window). On run top-10 sign-off's port-register skew passes, and ``make check-skew`` puts fclk skew across the hierarchy at 99.0 ps at SS (target 100) with the free branch 7.1 ps from the gated mean (``runs/top_route_fourth.rst``). On run top-16 the skew across the hierarchy is 136.5 ps at SS and the free branch +20.4 ps from the gated mean, both over their targets, while sign-off's port-register skew passes (``runs/top_route_sixth.rst``). On run top-17, with the tree builder's late delay buffers trimmed and the free branch aimed 20 ps under the gated mean, the skew across the hierarchy is 88.2 ps at SS and the free branch -9.6 ps (``runs/top_route_seventh.rst``), and 88.7 ps and -9.4 ps on release run release-1 (``runs/release.rst``); closed On release run release-3 pass 4 ``make check-skew`` reads 108.5 ps at SS (71.4 ps at FF): the fclk pins of ``u_chan0`` and ``u_chan1`` arrive 12.5 to 14 ps before the other two partitions' (run checks-4, ``runs/release_1_1.rst``); open again
+     - On run top-6 the flow left the free branch untimed (the kit's ICG view) and the tree builder padded it 300 ps late: sign-off failed the AHB output budget (``hrdata`` -134 ps) and port-register skew (``u_regs`` up to 316 ps after the mean). The tree stage now rebuilds the free branch to the gated registers' mean. On run top-7 the free branch's mean is 564.5 ps against 573.7 ps (estimated wires), ``hrdata`` meets its budget, and port-register skew is down to 98 ps at SS (``u_release/input_valid_q``, 45 of 524 registers over the 47 ps window). On run top-10 sign-off's port-register skew passes, and ``make check-skew`` puts fclk skew across the hierarchy at 99.0 ps at SS (target 100) with the free branch 7.1 ps from the gated mean (``runs/top_route_fourth.rst``). On run top-16 the skew across the hierarchy is 136.5 ps at SS and the free branch +20.4 ps from the gated mean, both over their targets, while sign-off's port-register skew passes (``runs/top_route_sixth.rst``). On run top-17, with the tree builder's late delay buffers trimmed and the free branch aimed 20 ps under the gated mean, the skew across the hierarchy is 88.2 ps at SS and the free branch -9.6 ps (``runs/top_route_seventh.rst``), and 88.7 ps and -9.4 ps on release run release-1 (``runs/release.rst``); closed On release run release-3 pass 4 ``make check-skew`` reads 108.5 ps at SS (71.4 ps at FF): the fclk pins of ``u_chan0`` and ``u_chan1`` arrive 12.5 to 14 ps before the other two partitions' (run checks-4, ``runs/release_1_1.rst``). On release run release-4 the top's ECO balances the partitions' fclk pins on extracted wires, and it reads 93.9 ps at SS (75.0 ps at FF) (run checks-5, ``runs/release_4.rst``); closed
    * - R9
      - low
      - Waking the lclk tree from the FIFO pointer added 2 lclk (7.9 of 8), and a write arriving while asleep had no defined start of count.
@@ -126,7 +126,7 @@ before).
      - medium
      - A tolerance of 15 ps against a shift hold margin of 15 ps leaves nothing for the 5% derates on the roughly 300 ps of delivery that each pin does not share with the other (about 30 ps at SS), nor for the change from estimated to routed wires. A crossing path would then see up to 45 ps where the partition repaired for 15.
      - The partition's shift hold repair takes a second and a third pass with ``scan_clk`` on its ``scan_clk`` pin moved early and then late by the tolerance plus that derate allowance, as source latency in the repair session only, so that only the paths between the two trees gain the margin. The routed top is judged by flat timing, not by the tree stage's estimate.
-     - ``make check-flat-timing-top`` (shift at SS and FF): fails on run top-16, -36.2 ps at FF inside ``u_chan0``, where after routing the ``scan_clk`` pin sees the clock about 74 ps after the ``fclk`` pin (``runs/top_route_sixth.rst``). On run top-17, with the leaves in the strip, it passes inside ``u_chan0`` and ``u_chan1`` and fails by 4.4 and 2.9 ps inside ``u_chan2`` and ``u_chan3``, whose ``scan_clk`` pins came about 9 ps late at FF; the chains now aim 5 ps early at FF (``runs/top_route_seventh.rst``). On release run release-1, built so, it passes inside every partition, at least +8.9 ps at FF (``runs/release.rst``); closed On release run release-3 pass 4 it fails again inside ``u_chan0``, -4.1 ps at SS and -15.8 ps at FF, its ``scan_clk`` pin 14.6 ps after its ``fclk`` pin at FF on routed wires (run checks-4, ``runs/release_1_1.rst``); open again
+     - ``make check-flat-timing-top`` (shift at SS and FF): fails on run top-16, -36.2 ps at FF inside ``u_chan0``, where after routing the ``scan_clk`` pin sees the clock about 74 ps after the ``fclk`` pin (``runs/top_route_sixth.rst``). On run top-17, with the leaves in the strip, it passes inside ``u_chan0`` and ``u_chan1`` and fails by 4.4 and 2.9 ps inside ``u_chan2`` and ``u_chan3``, whose ``scan_clk`` pins came about 9 ps late at FF; the chains now aim 5 ps early at FF (``runs/top_route_seventh.rst``). On release run release-1, built so, it passes inside every partition, at least +8.9 ps at FF (``runs/release.rst``); closed On release run release-3 pass 4 it fails again inside ``u_chan0``, -4.1 ps at SS and -15.8 ps at FF, its ``scan_clk`` pin 14.6 ps after its ``fclk`` pin at FF on routed wires (run checks-4, ``runs/release_1_1.rst``). On release run release-4 the ECO's scan balance takes that pin from 11.4 to 1.6 ps after the fclk pin at FF, and the check fails inside ``u_chan0`` by 0.7 ps at FF (run checks-5, ``runs/release_4.rst``); open
    * - S3
      - medium
      - Counting only the PHY outputs' shift budgets from the ``scan_clk`` port left ``scan_out``, which the tester samples at the die's edge as well, and the inputs at the registers' mean arrival without a reason.
@@ -171,17 +171,17 @@ before).
      - low
      - The trim's threshold of about 15 ps was loose, and estimates had moved by tens of ps after routing before.
      - The settings are exact: 15 ps above and 60 ps below the gated registers' mean, in late arrival at SS with the 5% derate, on the tree stage's placement estimates (``WFM_FCLK_TRIM_CEILING``, ``WFM_FCLK_TRIM_FLOOR``). On top-16's database the estimates read about 30 ps above the routed figures, evenly over the top's groups.
-     - ``make check-skew`` after routing, at SS and FF; release-3 pass 4: 108.5 ps at SS, over the target (run checks-4); open
+     - ``make check-skew`` after routing, at SS and FF; release-3 pass 4: 108.5 ps at SS, over the target (run checks-4); release-4: 93.9 ps at SS (run checks-5); closed
    * - S12
      - medium
      - A leaf that drives 97 um of wire is matched to an ``fclk`` path of buffers, so the two scale differently between corners, and the 15 ps tolerance leaves little for that spread.
      - The ``fclk`` pins lie on the partitions' top edges, each driven from an ``fclk`` leaf in the strip. The gap is about 18 ps wider at FF than at SS, and run top-17 showed that a late ``scan_clk`` pin at FF is what costs flat hold. The chains now aim 5 ps early at FF, and the tree stage checks FF within the tolerance of that aim and SS within -45 to +15 ps.
-     - ``make check-flat-timing-top`` (shift at SS and FF): passes on release-1, at least +8.9 ps at FF; fails on release-3 pass 4 inside ``u_chan0`` (-15.8 ps at FF, run checks-4); open
+     - ``make check-flat-timing-top`` (shift at SS and FF): passes on release-1, at least +8.9 ps at FF; fails on release-3 pass 4 inside ``u_chan0`` (-15.8 ps at FF, run checks-4) and on release-4 (-0.7 ps at FF, run checks-5); open
    * - S13
      - medium
      - The gap is checked only at the tree stage, and later repair or legalization could change the branch.
      - Later repair adds no buffer on a clock net, though the ECO may swap the threshold voltage of a clock buffer ahead of a failing register. The flat timing check judges the routed top. On top-17 routing moved the gaps by -18 to +2.4 ps.
-     - ``make check-flat-timing-top``: on release-3 pass 4 routing moved the gaps by -15 to +12 ps, and the check fails inside ``u_chan0`` (run checks-4, ``runs/release_1_1.rst``); open
+     - ``make check-flat-timing-top``: on release-3 pass 4 routing moved the gaps by -15 to +12 ps, and the check fails inside ``u_chan0`` (run checks-4, ``runs/release_1_1.rst``). On release-4 the ECO measures the gaps in a shift session on extracted wires and swaps the chains' flavours (routing had moved them by -31 to +9 ps against the tree stage); ``u_chan0`` keeps 1.6 ps after its fclk pin with nothing left to swap, and the check fails there by 0.7 ps (run checks-5); open
    * - S14
      - low
      - The plan gave no layer or slew for the leaf's 97 um wire, where the old branch had a repeater every 35 um.

@@ -89,9 +89,13 @@ Note the following limits of the Liberty views:
   SPEF, because by the view hold slack there is too large, by up to 108 ps on
   the partition (``chan_busy``) and 268 ps on the top in shift (run
   handoff-1); release-3's top views read 191.2 ps too large at ``rel_ready``
-  in shift at SS (run handoff-9).
+  in shift at SS (run handoff-9), and release-4's 107.8 ps at ``wr_ready``
+  (run handoff-10).
 * The views agree with the netlist within 10 ps on the optimistic side and
-  25 ps on the pessimistic side at almost every port. The read-back of
+  25 ps on the pessimistic side at almost every port. Release-4's partition
+  views read input hold up to 10.18 ps optimistic at SS on ``reg_wdata[2]``,
+  ``reg_sel`` and ``in_marker_epoch[1]`` (run handoff-10), so allow 0.2 ps
+  more there. The read-back of
   handoff-3 in the run records lists the ports that lie outside. A Liberty
   pin carries a lumped capacitance, so an input whose wire inside the block
   is long comes out a few ps optimistic for input hold (the partition's

@@ -2,32 +2,53 @@ Bosten-WFM 1.1 release notes
 ============================
 
 **Release 1.1 is not released.** These notes describe its candidate, built
-in release run release-3. Both levels sign off and pass the release bars, and
-all 40 hand-off read-back sessions pass, but the project's own checks fail
-two checks on the top (section What is open). Release 1.0 (``8bc2ce7``)
-stays the release of record and stays buildable from that commit.
+in release run release-4. Both levels sign off, but one project check fails
+on the top by 0.7 ps, the partition's hand-off read-back fails 3 of 20
+sessions, and the partition's release bars fail on mutants (section What is
+open). Release 1.0 (``8bc2ce7``) stays the release of record and stays
+buildable from that commit.
 
 Bosten-WFM 1.1 is the write-fence merger for one die-to-die port of the
 compute die, in ASAP7 at a 1.06 GHz ``fclk``: the top level ``bosten_wfm`` over
 four copies of the hardened channel partition ``wfm_channel``, in the modes
-``full``, ``half`` and ``shift``. The RTL and the constraints' budgets are
-those of 1.0. Release 1.1 changes the layout's boundary, so that the hand-off
-views can be timed against, and the flow's slew repair, so that the worst
-signal slew no longer passes by a routing accident.
+``full``, ``half`` and ``shift``. The constraints' budgets are those of 1.0.
+Release 1.1 mends two faults in the reset paths, changes the layout's
+boundary, so that the hand-off views can be timed against, and the flow's
+slew repair, so that the worst signal slew no longer passes by a routing
+accident.
 
 Release commit
 --------------
 
-The candidate's flow is that of ``b94386d``: the top's routing ran the flow
-of ``bf5fb40`` and its ECO that of ``99052ed``, and the later commits change
-records and documents only. Release run release-3 built both levels from an
-empty folder in a clean clone of the project, moved to later commits between
-stages; every stage is keyed on the content of its inputs (*Release run of
-1.1 (release-3)* in the run records).
+The candidate is ``54b688e``: the partition's layout ran on the content of
+``4142466``, the top's tree and routing on that of ``8cad5a7`` and its ECO on
+that of ``7e85103``; later commits change the project's checks, records and
+documents. Release run release-4 built both levels from an empty build folder
+on a new machine; every stage is keyed on the content of its inputs
+(*Release run of 1.1 (release-4)* in the run records). Release run release-3
+(*Release run of 1.1 (release-3)*) was the earlier candidate, on 1.0's RTL.
 
 What changed since 1.0, and why
 -------------------------------
 
+* **A SYNC after every reset.** A link reset that began as the SYNC echo was
+  taken, or a fabric reset whose handshake reached the link side then, left
+  the channel with no SYNC after the reset and its data numbered from 0. The
+  partition no longer takes an echo while its link side is in reset
+  (*Bosten-WFM interface*, Generation and SYNC).
+* **No asynchronous term in the sleep decision.** The partition's
+  ``chan_busy`` followed a link reset between ``fclk`` edges and reached
+  registers on both fclk branches, so a write and a release offered at the
+  root gate's closing edge could be accepted and lost. ``chan_busy`` now
+  leaves a flop, and clock control holds each link reset in a reset
+  synchronizer ahead of its two-stage synchronizer, so even a reset shorter
+  than an ``fclk`` cycle opens the gate.
+* **Clock balance on the routed top.** The top's ECO estimates fclk skew
+  across the hierarchy from each partition pin and the sinks behind it, and
+  each partition's ``scan_clk`` pin against its ``fclk`` pin in a shift
+  session, and swaps clock buffer flavours until both are met. The tree
+  stage's leaf split no longer takes the pool SRAMs' clock pins off their
+  leaf buffers.
 * **One fixed cell beside each data port's pin, at both levels.** Release
   1.0's hand-off views failed the read-back in 3 of 20 sessions on the
   partition and 4 of 20 on the top, all on the optimistic side: the first
@@ -75,65 +96,66 @@ What is signed off
    * - Item
      - ``wfm_channel``
      - ``bosten_wfm``
-   * - Sign-off in the clean clone
-     - SIGNOFF PASS, 27 checks
-     - SIGNOFF PASS, 28 checks (fourth pass)
-   * - ``signoff run --release`` (checkout of ``b94386d``)
+   * - Sign-off
+     - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 29 checks
+   * - ``signoff run --release`` (checkout of ``54b688e``)
+     - SIGNOFF FAIL on mutants alone
      - SIGNOFF PASS, 30 checks
    * - Hand-off read-back, sessions within the bounds
-     - 20 of 20
+     - 17 of 20
      - 20 of 20
    * - Setup at SS with 5% OCV, worst
-     - +25.7 ps
-     - +18.4 ps
+     - +32.5 ps
+     - +2.7 ps
    * - Hold at FF, worst
-     - +12.9 ps
-     - +1.9 ps
-   * - Worst signal slew at SS (limit 320 ps)
-     - 301.2 ps
-     - 311.9 ps
-   * - Largest data input pin capacitance in the SS view
-     - 1.17 fF
-     - 2.37 fF
+     - +12.6 ps
+     - +4.0 ps
+   * - Worst signal slew (limit 320 ps)
+     - 283.3 ps
+     - 302.1 ps at SS
+   * - fclk skew across the hierarchy at SS (target 100 ps)
+     -
+     - 93.9 ps
    * - Placed cells, cell area
-     - 11,773, 1,637.7 um2
-     - 31,012, 4,629.3 um2
+     - 11,758, 1,636.1 um2
+     - 30,981, 4,618.5 um2
    * - Static IR drop, VDD / VSS (estimates)
      - 0.73% / 0.67%
      - 1.13% / 1.35%
    * - Idle against full load, full / half rate (estimates)
      -
-     - 2.02% / 2.16%
+     - 2.07% / 2.21%
 
-Against 1.0: the top's setup margin rose from +11.5 to +18.4 ps and its hold
-margin fell from +3.7 to +1.9 ps (the ECO closes hold to zero and no
-further); the partition's worst slew rose from 281.5 to 301.2 ps and the
-top's fell from 319.7 to 311.9 ps; the top's views' ``wr_byte_en`` pin
-capacitance fell from 11.50 fF to 0.84 fF. Cell counts rose by 76 a partition
-and 341 at the top (port cells, repeaters and the slew repair).
+Against 1.0: the top's setup margin fell from +11.5 to +2.7 ps (the routed
+top read -75.9 ps before the ECO, which stops at zero) and its hold margin
+rose from +3.7 to +4.0 ps; fclk skew across the hierarchy is 93.9 ps against
+88.7 ps; the partition's worst slew is 283.3 ps against 281.5 ps and the top's
+302.1 ps against 319.7 ps.
 
 What is open
 ------------
 
-* ``make checks`` fails two checks on the top. Flat shift hold inside
-  ``u_chan0`` misses by 4.1 ps at SS and 15.8 ps at FF (its ``scan_clk`` pin
-  sees the clock 14.6 ps after its fclk pin at FF after routing, where the
-  tree stage aimed at 5 ps before on placement estimates), and fclk skew
-  across the hierarchy reads 108.5 ps at SS against 100 ps (release 1.0:
-  88.7 ps). Both concern the top's clock tree as built (the ``scan_clk``
-  delay chains, and fclk at the partitions' pins against the top's deepest
-  registers). The sign-off command, which times the partitions through their
-  views, sees neither.
+* Flat shift hold inside ``u_chan0`` is -0.7 ps at FF (``make checks``). The
+  ECO took its ``scan_clk`` pin from 11.4 to 1.6 ps after its fclk pin at FF
+  and has no flavour left on either branch. The sign-off command, which times
+  the partitions through their views, does not see it.
+* The partition's hand-off read-back fails 3 of 20 sessions: input hold by
+  its SS views reads up to 10.18 ps optimistic on ``reg_wdata[2]``,
+  ``reg_sel`` and ``in_marker_epoch[1]``, against a bound of 10 ps.
+* ``signoff run --release`` on the partition fails on mutants: its own bench
+  catches 25 of 30 (85% needed). The survivors include two new sites of this
+  RTL in the path to ``chan_busy`` (24 and 109), which no test at the top's
+  ports kills yet, and 7, 9, 10 and 17 as before.
 * Slew margin. The plan aims the repairs 90 ps (the top's route stage) and
-  77 ps (the partition) under the limit; the run keeps 8.1 ps at the top and
-  18.8 ps at the partition, each on a net whose extracted slew its repair
-  estimate reads far lower.
-* Output hold by the views is up to 191.2 ps optimistic at the top's
-  ``rel_ready`` (shift, SS): time hold behind the outputs with the netlist
-  and SPEF (*Bosten-WFM integration notes*, section Hand-off views).
+  77 ps (the partition) under the limit; the run keeps 17.9 ps at the top and
+  36.7 ps at the partition.
+* Output hold by the views stays optimistic at the top's outputs (up to
+  107.8 ps on ``wr_ready`` at SS): time hold behind the outputs with
+  the netlist and SPEF (*Bosten-WFM integration notes*, section Hand-off
+  views).
 * Mutant survivors 7 and 9 are neither killed nor equivalent, and 10 is
-  proved harmless only outside resets. The partition's link reset drains 6
-  of the 8 words that its own comment promised; the interface gives 6.
+  proved harmless only outside resets. The partition's link reset drains the
+  words of 6 cycles after ``in_ready`` falls; the interface gives 6.
 * The pool and FIFO macros have typical-only models, so power, IR and the
   timing figures that rest on them are estimates.

@@ -8,36 +8,32 @@ built in ASAP7 with OpenROAD-flow-scripts at a 1.06 GHz fabric clock: a top
 level (`bosten_wfm`) over four copies of a hardened channel partition
 (`wfm_channel`), in three modes (`full`, `half`, `shift`).
 
-![routed top, release run release-3 pass 4](runs/img/bosten_wfm_routed_small.png)
+![routed top, release run release-4](runs/img/bosten_wfm_routed_small.png)
 
 **Status: signed off at `8bc2ce7` (release 1.0). Release 1.1 is not
-released yet.** Its flow gives every data port one fixed cell beside its pin
-at both levels, puts the input limit into the views, aims the slew repair
-under the limit (on trial global routes at the top), keeps shift hold in the
-top's ECO without delay cells, and puts repeaters on the top's long nets
-behind kept port cells (*Port cells and slew margin, release 1.1* and
-*Release run of 1.1 (release-3)* in `runs/`). Release run release-3, a clean
-clone built from an empty folder (every stage keyed on its inputs' content;
-the top's routing at `bf5fb40`, its ECO at `99052ed`), gives SIGNOFF PASS on
-`wfm_channel` (27 checks) and on `bosten_wfm` (28 checks, the fourth pass),
-`signoff run --release` passes on both (29 and 30 checks, from a checkout of
-`b94386d`), and all 40 hand-off read-back sessions pass (handoff-9). But
-`make checks` fails two checks of the top: flat shift hold inside `u_chan0`
-(-4.1 ps at SS, -15.8 ps at FF) and fclk skew across the hierarchy at SS
-(108.5 ps against 100). Every other project check passes. The figures below
-are release 1.0's (release-1) unless a row names release-3. Release 1.0 was
-built from a clean checkout of `8bc2ce7` with SIGNOFF PASS on `wfm_channel`
-(27 checks) and on `bosten_wfm` (28 checks), every project check of
-`make checks` passing, and `signoff run --release` passing on both levels
-(*Bosten-WFM 1.0 release notes*, `doc/release_notes.rst`).
+released yet.** Release run release-4 (*Release run of 1.1 (release-4)* in
+`runs/`) built both levels from an empty build folder with the mended channel
+resets (a SYNC after every reset; no asynchronous term in the sleep decision):
+the partition's layout at `4142466`, the top's tree at `8cad5a7` and its ECO
+at `7e85103`, with its new clock balance on extracted wires. Both levels give
+SIGNOFF PASS (`wfm_channel` 28 checks, `bosten_wfm` 29). `make checks`
+passes every check but one: fclk skew across the hierarchy now passes
+(93.9 ps at SS against 100; release-3: 108.5 ps), and flat shift hold inside
+`u_chan0` misses by 0.7 ps at FF (release-3: -15.8 ps). The partition's
+hand-off read-back fails 3 of 20 sessions by at most 0.18 ps over its bound,
+and `signoff run --release` on the partition fails on mutants (25 of 30 by
+the design's own bench, 85% needed). Those three items stand in
+`signoff/pending`. The figures below are release 1.0's (release-1) unless a
+row names release-4.
 
 ## Targets and measured results
 
 Layout figures come from release run release-1, the clean-checkout
-`make signoff` of `8bc2ce7` (`runs/release.rst`), unless a row names release-3
-(`runs/release_1_1.rst`). Bench figures come from the
-function runs on the frozen RTL (`runs/bench.rst`). Power and IR figures rest
-on the fakeregfiles' typical-only models and are estimates.
+`make signoff` of `8bc2ce7` (`runs/release.rst`), unless a row names release-4
+(`runs/release_4.rst`). Bench figures come from the function runs on the RTL
+(`runs/bench.rst`; release-4's RTL gives the same throughput, latency and
+release figures). Power and IR figures rest on the fakeregfiles'
+typical-only models and are estimates.
 
 | Target (specification) | Limit | Measured | From |
 |---|---|---|---|
@@ -46,26 +42,26 @@ on the fakeregfiles' typical-only models and are estimates.
 | Write latency at full rate | at most 16.49 ns | 12.32 ns | bench `+test=latency` |
 | Write latency at half rate | at most 24.49 ns | 19.5 ns | bench `+test=latency` |
 | Rate switch under traffic: no lost, reordered or duplicated flit, resume within 64 lclk | pass | passes | bench `+test=rate_switch` |
-| Setup at SS with 5% OCV, every mode | slack at least 0 | partition +25.3 ps; top +11.5 ps; release-3: partition +25.7 ps, top +18.4 ps (pass 4; passes 1 to 3 +4.1, +1.4 and +0.2 ps) | release-1, release-3 |
-| Hold at every corner and mode | slack at least 0 | partition +8.6 ps; top +3.7 ps (FF); flat shift hold inside the partitions at least +8.9 ps (FF); release-3: partition +12.9 ps, top +1.9 ps (pass 4, FF), flat shift hold inside `u_chan0` -4.1 ps at SS and -15.8 ps at FF (fails `make checks`), inside the other partitions at least +10.2 ps | release-1, release-3 |
-| Slew on signal pins | at most 320 ps | partition 281.5 ps, 301.2 ps in release-2 and release-3; top 319.7 ps at SS, and 60 partition input pins up to 432.1 ps that the views of release-1 left unchecked; release-3 top 311.9 ps at SS (pass 4, `u_chan0/scan_in[3]`), after misses in passes 1 to 3 (343.8, 398.1 and 368.6 ps) | release-1, release-2, release-3 |
+| Setup at SS with 5% OCV, every mode | slack at least 0 | partition +25.3 ps; top +11.5 ps; release-4: partition +32.5 ps, top +2.7 ps | release-1, release-4 |
+| Hold at every corner and mode | slack at least 0 | partition +8.6 ps; top +3.7 ps (FF); flat shift hold inside the partitions at least +8.9 ps (FF); release-4: partition +12.6 ps, top +4.0 ps (FF), flat shift hold inside `u_chan0` -0.7 ps at FF (fails `make checks`), inside the other partitions at least +6.1 ps | release-1, release-4 |
+| Slew on signal pins | at most 320 ps | partition 281.5 ps; top 319.7 ps at SS, and 60 partition input pins up to 432.1 ps that the views of release-1 left unchecked; release-4: partition 283.3 ps, top 302.1 ps at SS (`u_chan0/scan_in[0]`) | release-1, release-4 |
 | Clock slew at TT | at most 60 ps | top 34.4 ps | release-1 |
-| SLVT share | at most 32% | partition 21.7%, top 14.6%, whole design 18.9%; release-3: top 14.7%, whole design 18.9% | release-1, release-3 |
+| SLVT share | at most 32% | partition 21.7%, top 14.6%, whole design 18.9%; release-4: partition 21.1%, top 14.8%, whole design 18.6% | release-1, release-4 |
 | Utilization at RTL freeze | 54% | partition 54.9%, top 51.6% | release-1 (`make check-utilization`) |
 | Channels between partitions | at most 12 um | 3.078 um | floorplan, `runs/rtl_freeze.rst` |
 | Die area | top at most 35,500 um2, partition at most 5,400 um2 | 35,488 um2 and 5,393.7 um2 | release-1 |
-| Skew per clock in a partition | 80 ps | fclk 53.7 ps, lclk 59.1 ps at SS; release-3: fclk 55.8 ps, lclk 55.6 ps at SS | release-1, release-3 |
-| fclk skew across the hierarchy | 100 ps | 88.7 ps at SS, 59.9 ps at FF; release-3 pass 4: 108.5 ps at SS (fails `make checks`), 71.4 ps at FF | release-1, release-3 |
-| Insertion, lclk through the mux | 420 ps | 384.6 ps at SS (half); release-3: 381.9 ps at SS | release-1, release-3 |
-| Insertion, fclk at any sink | 600 ps | 536.6 ps at SS, 315.5 ps at FF; release-3: 538.6 ps at SS, 317.0 ps at FF | release-1, release-3 |
-| Idle standard-cell power against full load | at most 15% | whole design 2.04% (full), 2.18% (half); release-3: 2.02% and 2.16%; estimates | release-1, release-3, *Bosten-WFM idle power* |
-| Gray pointer bit-to-bit skew | 400 ps | at most 126.2 ps at SS; release-3: at most 115.8 ps | release-1, release-3 |
-| Static IR drop | 3% (1.0% partition, 2.0% top) | top 1.13% VDD, 1.35% VSS; partition 0.73% VDD, 0.67% VSS; sums 1.85% and 2.02%; release-3 the same to the hundredth; estimates | release-1, release-3 |
+| Skew per clock in a partition | 80 ps | fclk 53.7 ps, lclk 59.1 ps at SS; release-4: fclk 56.9 ps, lclk 51.7 ps at SS | release-1, release-4 |
+| fclk skew across the hierarchy | 100 ps | 88.7 ps at SS, 59.9 ps at FF; release-4: 93.9 ps at SS, 75.0 ps at FF | release-1, release-4 |
+| Insertion, lclk through the mux | 420 ps | 384.6 ps at SS (half); release-4: 367.5 ps at SS | release-1, release-4 |
+| Insertion, fclk at any sink | 600 ps | 536.6 ps at SS, 315.5 ps at FF; release-4: 546.8 ps at SS, 323.4 ps at FF | release-1, release-4 |
+| Idle standard-cell power against full load | at most 15% | whole design 2.04% (full), 2.18% (half); release-4: 2.07% and 2.21%; estimates | release-1, release-4, *Bosten-WFM idle power* |
+| Gray pointer bit-to-bit skew | 400 ps | at most 126.2 ps at SS; release-4: at most 112.3 ps | release-1, release-4 |
+| Static IR drop | 3% (1.0% partition, 2.0% top) | top 1.13% VDD, 1.35% VSS; partition 0.73% VDD, 0.67% VSS; sums 1.85% and 2.02%; release-4 the same to the hundredth but a VDD sum of 1.86%; estimates | release-1, release-4 |
 | Coverage, lines and branches | 90% | top 99.9% / 99.4%, partition 99.7% / 99.4% | `runs/bench.rst` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 20, partition 27 / 20 (26 / 20 by the top bench alone) | signoff-head-1, `runs/bench.rst` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 20, partition 27 / 20 (26 / 20 by the top bench alone); release-4: top 30 / 20, partition 25 / 19 by the design's own bench, which binds at `signoff run --release` (fails) | signoff-head-1, `runs/bench.rst`, release-4 |
 | Cells | about 21,000 a partition, 17,000 top | 8,015 and 22,970 at synthesis (EPOCHS = 8) | release-1 |
-| Placed cells | about 101,000 in all; about 54,400 synthesized cells once the plan measured them (*Bosten-WFM plan*, Measured counts) | 11,697 a partition and 30,671 at the top, 77,459 in all; release-3: 11,773 a partition and 31,012 at the top (pass 4), 78,104 in all | release-1, release-2, release-3 |
-| Data port cells | one cell beside each data port's pin | partition: 677 ports, at most 4.24 um; top: 1,710 ports, at most 2.44 um (final database) | release-2, release-3 pass 4 |
+| Placed cells | about 101,000 in all; about 54,400 synthesized cells once the plan measured them (*Bosten-WFM plan*, Measured counts) | 11,697 a partition and 30,671 at the top, 77,459 in all; release-4: 11,758 a partition and 30,981 at the top, 78,013 in all | release-1, release-4 |
+| Data port cells | one cell beside each data port's pin | partition: 677 ports, at most 4.24 um; top: 1,710 ports, at most 2.44 um (final databases) | release-4 |
 
 Rate switch figures for each channel and direction, and what the bench leaves
 out, are in *Bosten-WFM rate switch results* (`doc/rate_switch.rst`), and idle
@@ -80,9 +76,14 @@ Closed:
 - Murphi models of the fence protocol (`make model`, outside CI). Both faults
   that the message model found are fixed in the RTL and are bench tests that
   fail without the fix (`runs/bench.rst`, Model counterexamples).
-- Full RTL of both levels, lint-clean, frozen at `6f57a52`. The testbench's
-  eleven runs pass, among them a wake run that sees closed lclk root gates at
-  the ports. Coverage and mutants pass at both levels and run in CI.
+- Full RTL of both levels, lint-clean, frozen for 1.0 at `6f57a52` and
+  changed for 1.1 in the channel resets (`11617f4`, `4142466`: no SYNC echo
+  taken inside a link reset, `chan_busy` from a flop, clock control's held and
+  synchronized link resets). The top bench's twelve runs pass, among them a
+  wake run that sees closed lclk root gates at the ports and `reset_echo`,
+  which fails on the RTL before the change; the partition bench's
+  `reset_idle` run and its `chan_busy` edge check fail on it too. Coverage and
+  mutants pass at both levels in CI.
 - Constraints for `full`, `half` and `shift` at both levels.
 - Both levels from RTL to GDS in one clean-checkout `make signoff` at
   `8bc2ce7`, SIGNOFF PASS on each, and every project check passes: scan shift
@@ -98,19 +99,23 @@ Closed:
   in `make checks` (both final databases). The check fails on release-1's
   layouts (966 faults in the partition, 2,039 at the top) and passes on
   release-2's and on release-3's final databases (pass 4 at the top).
-- Release run release-3 (release 1.1): SIGNOFF PASS on both levels (the top
-  at its fourth pass, flow of `bf5fb40` and ECO of `99052ed`),
-  `signoff run --release` on both (29 and 30 checks, checkout of `b94386d`),
-  and all 40 hand-off read-back sessions within the bounds (handoff-9; top
-  setup at most 14.2 ps pessimistic, input hold at most 4.8 ps optimistic).
-  `runs/signoff.csv`, the report excerpts in `runs/reports` and the routed
-  top picture come from it.
+- Release run release-4 (release 1.1): SIGNOFF PASS on both levels
+  (`wfm_channel` 28 checks, `bosten_wfm` 29), `signoff run --release` on
+  the top (30 checks, checkout of `54b688e`), and every project check of `make checks` but the one below:
+  scan shift (24 chains), power-up, idle power 2.07% / 2.21%, IR, floorplan
+  and scan rules at both final databases, utilization, SLVT share, Gray skew,
+  skew and insertion at both levels (fclk across the hierarchy 93.9 ps at
+  SS), and flat timing of the partition and of the top in full and half.
+  The top's 20 hand-off read-back sessions pass. `runs/signoff.csv`, the
+  report excerpts in `runs/reports` and the pictures in `runs/img` come from
+  it. Release run release-3 (*Release run of 1.1 (release-3)*) is the
+  earlier candidate, on the RTL of 1.0.
 - CI (`bash .ci/run`) passed from a clean clone with an empty HOME at
   `da0f211`, at `4cad334`, and with the new benches at `5f66559`,
   `b8da545` and `ea2ec3c` (7 steps, 0 failed each), whose flow scripts are
   those of `8bc2ce7`, and at `3461f0d` and `5a59c6b` with the port cells of release 1.1, and at
   `3da3212` with release-3's flow, at `b4f297b`, and at `28ccc61` and
-  `e1ca4e8` with the flow of release-3 pass 4 (7 steps, 0 failed each).
+  `e1ca4e8` with the flow of release-3 pass 4, and at `54b688e` with release-4's RTL, benches and flow (7 steps, 0 failed each).
 - Mutant survivor 10 is proved harmless outside resets (`make proofs`).
 - Mutant survivors 17 and 92 are killed: 92 by the top bench's marker-order
   check, 17 by the partition bench (`tb/wfm_chan_tb.sv`, an extra bench of the
@@ -118,33 +123,32 @@ Closed:
   (*Testbench on the RTL*, section Survivors after release 1.0).
 
 Open:
-- Release 1.1 is not released: `make checks` on release-3 pass 4 fails two
-  checks of the top (run checks-4; *Release run of 1.1 (release-3)*, section
-  Project checks). Flat shift hold inside `u_chan0` misses by 4.1 ps at SS
-  and 15.8 ps at FF: its `scan_clk` pin sees the clock 14.6 ps after its
-  fclk pin at FF on the routed wires, where the tree stage's delay chain
-  aimed at 5 ps before on placement estimates (+2.5 ps read there); the
-  other partitions lose at most 3.6 ps. fclk skew across the hierarchy reads
-  108.5 ps at SS against 100 (earliest sinks `u_chan0`'s and `u_chan1`'s FIFO
-  macros at 430.1 ps, latest `u_dispatch`'s `g_rep[2]` registers at
-  538.6 ps). A step of flavour swaps ahead of the ECO (branch
-  `trial-eco-scan-gap`, run eco-scan-gap-test-1) passed every flat shift
-  session on a copy but left the skew at 104.5 ps, so it is not in the flow.
-  Both want the tree stage to allow for the routing's drift. Both stand as
-  rows in `signoff/pending` (`top_flat_shift_hold`,
-  `top_fclk_hierarchy_skew`), and the review table's rows R8, S2, S11, S12
-  and S13 are open again. The 1.1 release
-  notes (`doc/release_notes_1_1.rst`) describe the candidate and are not a
-  release.
-- Top slew margin. Release-3's top passes at 311.9 ps at SS
-  (`u_chan0/scan_in[3]`, behind a repeater, the one pin the ECO's slew
-  rounds left over their 300 ps target), 8.1 ps under the limit; the plan's
-  margins (90 ps at the route stage's repair, 20 ps at the ECO) are not
-  reached on that pin. Passes 1 to 3 failed on slew (343.8, 398.1 and
-  368.6 ps); *Release run of 1.1 (release-3)* gives each cause.
-- Top hold margin. Release-3's top holds at +1.9 ps at FF against release-1's
-  +3.7 ps; the ECO closes hold to zero and no further. Setup is +18.4 ps
-  (release-1 +11.5 ps).
+- Release 1.1 is not released (`signoff/pending`, *Release run of 1.1
+  (release-4)*):
+  - Flat shift hold inside `u_chan0` is -0.7 ps at FF (alone +13.5 ps, loss
+    14.2 ps). The ECO's clock balance took its `scan_clk` pin from 11.4 to
+    1.6 ps after its fclk pin at FF, with every buffer of its `scan_clk`
+    branch in SL and every buffer above its fclk pin in R, so flavours have
+    nothing left; the tree stage's aim for that chain would need routing's
+    drift (+9.2 ps on this run) or a new route.
+  - The partition's hand-off read-back fails 3 of 20 sessions: input hold by
+    the SS views up to 10.18 ps optimistic against the +10 ps bound
+    (`reg_wdata[2]`, `reg_sel`, `in_marker_epoch[1]`). Release-3's partition
+    passed all 20.
+  - `signoff run --release` on the partition fails on mutants: 25 of 30 (all)
+    and 19 of 20 (control) caught by the design's own bench, where 85% is
+    needed. Survivors 24 (the link reset's term in `link_down_f`, which
+    delays `chan_busy` by one edge) and 109 (`u_sync_link_busy.q` in
+    `chan_busy_q`) are new sites of this RTL; no test at the top's ports
+    kills them yet. 17 is killed by the partition bench only.
+- Top slew margin. Release-4's top passes at 302.1 ps at SS
+  (`u_chan0/scan_in[0]`), 17.9 ps under the limit; the plan's margins (90 ps
+  at the route stage's repair, 20 ps at the ECO) are not reached on that pin.
+  Release-3's passes 1 to 3 failed on slew (343.8, 398.1 and 368.6 ps);
+  *Release run of 1.1 (release-3)* gives each cause.
+- Top timing margins. Release-4's top holds at +4.0 ps at FF and sets up at
+  +2.7 ps at SS (release-1: +3.7 and +11.5 ps); the routed top read -75.9 ps
+  of setup before the ECO, which closes both to zero and no further.
 - The ECO's detailed route on a routed top (a delay cell or slew repeater)
   did not settle on release-2 and was stopped on release-3's ECO trial. The
   flow now avoids it (shift hold by flavour and clock-buffer swaps, slew
@@ -153,15 +157,17 @@ Open:
 - Hand-off views. Release 1.0's views (handoff-3) fail 3 of 20 read-back
   sessions on the partition and 4 of 20 on the top, all optimistic; the
   first cell of each failing input was a hold buffer or a port buffer 43 to
-  79 um from its pin. Release-3's views pass all 40 sessions (handoff-9).
-  Output hold by the views stays optimistic (up to 191.2 ps at the top's
-  `rel_ready` at SS), since `write_timing_model` keeps the longest
+  79 um from its pin. Release-3's views pass all 40 sessions (handoff-9);
+  release-4's top views pass all 20 and its partition's fail 3 (above).
+  Output hold by the views stays optimistic (up to 107.8 ps at the top's
+  `wr_ready` at SS in release-4, 191.2 ps at `rel_ready` in release-3), since `write_timing_model` keeps the longest
   clock-to-output path; the check bounds it on the pessimistic side only,
   and *Bosten-WFM integration notes* say to time hold behind the outputs
   with the netlist and SPEF.
-- Slew margin. The partition's worst slew rose from 281.5 to 301.2 ps in
-  release-2 although its repair now aims at 240 ps, 18.8 ps under the limit
-  against the 77 ps that *Bosten-WFM plan*, section Slew margin, derives. The
+- Slew margin. The partition's worst slew is 283.3 ps in release-4 (301.2 ps
+  in release-2 and release-3) although its repair aims at 240 ps, 36.7 ps
+  under the limit against the 77 ps that *Bosten-WFM plan*, section Slew
+  margin, derives. The
   top's margin is given above. Release
   1.0's top had 60 partition input pins between 320 and 432 ps that its
   views did not check. The views now carry the limit.
@@ -178,8 +184,11 @@ Open:
   and the interface said 8. A marker taken in the seventh or eighth cycle is
   never returned, and `chan_busy` can stay high until the next reset. The
   top's dispatch sends at most 4 words after the fall, so the block's ports
-  are not affected. The RTL is frozen, so the interface now gives 6, and the
-  8-word run (`+test=reset_lclk +late_words=8`) fails as a listed miss.
+  are not affected. The interface gives 6, and the 8-word run
+  (`+test=reset_lclk +late_words=8`) fails as a listed miss. The crossing
+  FIFO's credit comment still speaks of eight words after `in_ready` falls;
+  it sizes the credit margin and was left as it is, since an RTL edit would
+  lay the partition out again.
 - Figures that rest on the fakeregfiles' typical-only models are estimates.
 
 ## Layout of the repository
