@@ -98,7 +98,7 @@ Closed:
   floorplan and scan rule check in CI (the partition's global placement) and
   in `make checks` (both final databases). The check fails on release-1's
   layouts (966 faults in the partition, 2,039 at the top) and passes on
-  release-2's and on release-3's final databases (pass 4 at the top).
+  release-2's, release-3's (pass 4 at the top) and release-4's final databases.
 - Release run release-4 (release 1.1): SIGNOFF PASS on both levels
   (`wfm_channel` 28 checks, `bosten_wfm` 29), `signoff run --release` on
   the top (30 checks, checkout of `54b688e`), and every project check of `make checks` but the one below:
