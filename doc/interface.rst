@@ -425,7 +425,7 @@ Outcomes when requests meet
    * - Crossing FIFO full
      - The partition lowers ``in_ready``, and dispatch serves the other channels. Writes wait in the pool.
    * - ``fclk_rst_n`` alone
-     - The whole fclk domain is reset: pool, epochs, open releases, registers. Every channel's link side is reset with it and sends SYNC. Writes and releases accepted before the reset are lost, and no ack is given for them. ``wr_ready`` and ``rel_ready`` stay low until the logic behind them is out of reset. ``CHRATE`` returns to 0, so each channel at half rate switches back to full rate as after a rate write. Flits keep leaving until the reset reaches the link side through the handshake, for at most one ``fclk`` cycle and three cycles of the selected clock after the port falls (3.9 ns at full rate and 4.9 ns at half rate in simulation).
+     - The whole fclk domain is reset: pool, epochs, open releases, registers. Every channel's link side is reset with it and sends SYNC. Writes and releases accepted before the reset are lost, and no ack is given for them. ``wr_ready`` and ``rel_ready`` stay low until the logic behind them is out of reset. ``CHRATE`` returns to 0, so each channel at half rate switches back to full rate as after a rate write. Flits keep leaving until the reset reaches the link side through the handshake: for at most one ``fclk`` cycle after the port falls and then three edges of the clock in use. That clock pauses during a rate switch, and the three edges wait for it. A flit can therefore leave later in ns while a switch is in progress. It carries a write accepted before the reset, and the SYNC still follows it. Without a rate switch, the latest flit in simulation left 3.9 ns after the port fell at full rate and 4.9 ns at half rate.
    * - ``lclk_rst_n<c>`` alone
      - A flit can still be launched at the first edge of the selected clock after the port falls. Channel c stops taking words (``in_ready`` low), takes the words that arrive in the 6 cycles after ``in_ready`` falls, then resets its FIFO, framer and counters. Every marker sent to it and not yet returned counts as returned. ``CHSTAT.LOST`` is set if a marker was outstanding or a word was still held. A word is held from the cycle in which the partition takes it until the PHY takes the flit in which it ends, so a word that the framer has read from the FIFO counts exactly as one still in the FIFO. A word whose last flit is on ``phy<c>_tx_valid`` when ``lclk_rst_n<c>`` is asserted can also set ``LOST``. Writes still in the pool are kept and sent after the reset. The other channels and the fclk domain go on until the pool fills with writes to channel c. ``wr_ready`` then stays low, and epochs wait for channel c's markers, until the reset ends. The rate is kept. Acks on its PHY port are ignored until its SYNC echo.
    * - Rate switch under traffic
