@@ -1541,7 +1541,142 @@ module wfm_tb;
 
     wait_ns(300.0);
     drain(4000.0);
+    reset_in_rate_pause();
+    wait_ns(100.0);
     check_quiet_registers();
+  endtask
+
+  // fclk_rst_n while channel 0 pauses its clock for a switch from half to full rate
+
+  // Watch channel 0 from the first edge of the new clock, where phy_tx_half falls. The first write
+  // after the last reset was fetched on that edge when its first flit leaves on the third edge with
+  // the second edge idle.
+  task automatic watch_new_clock(output real change_ns, output bit late_first);
+    bit second_valid;
+    change_ns = -1.0;
+    late_first = 0;
+    for (int edges = 0; edges < 200 && change_ns < 0.0; edges++) begin
+      @(posedge lclk_hi[0]);
+      #0.001;
+      if (!tx_half[0])
+        change_ns = $realtime - 0.001;
+    end
+    if (change_ns < 0.0)
+      return;
+    @(posedge lclk_hi[0]);
+    #0.001;
+    second_valid = tx_valid[0];
+    @(posedge lclk_hi[0]);
+    #0.001;
+    late_first = !second_valid && tx_valid[0] && tx_data[0][255:254] == KIND_DATA &&
+                 tx_data[0][246:245] == PHASE_FIRST;
+  endtask
+
+  // One step: channel 0 goes to half rate and falls asleep, a rate write starts the switch back,
+  // two writes follow after burst_delay cycles and the reset after reset_delay_ns. No release is
+  // offered, so no flit may carry a marker.
+  task automatic reset_in_rate_pause_step(int burst_delay, real reset_delay_ns, output bit late_fetch);
+    int markers_before[CHANNELS];
+    int syncs[CHANNELS];
+    real fall_ns;
+    real change_ns;
+    bit late_first;
+
+    // start the writes at the first FIFO entry
+    if (count_channel_writes[0] % 64 != 0) begin
+      write_mode = 3;
+      write_channel = 0;
+      write_requests = int'(64 - count_channel_writes[0] % 64);
+      while (write_requests != 0)
+        @(negedge fclk);
+      wait_delivered(1000.0);
+    end
+
+    // keep fclk running, so the steps keep their timing
+    ahb_write(ADDR_CTRL, 32'h0);
+    set_rate(0, 1, 0);
+    wait_rate(0, 400.0);
+    wait_ns(20.0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      markers_before[c] = links[c].markers;
+      syncs[c] = sync_count[c];
+    end
+
+    // switch back, write and reset
+    set_rate(0, 0, 0);
+    fork
+      begin
+        wait_cycles(burst_delay);
+        write_mode = 3;
+        write_channel = 0;
+        write_requests = 2;
+      end
+      begin
+        #(reset_delay_ns);
+        fall_ns = $realtime;
+        assert_fabric_reset();
+      end
+      watch_new_clock(change_ns, late_first);
+    join
+
+    // The fclk side resets the FIFO within three fclk cycles of the fall, so a later fetch meets it.
+    late_fetch = late_first && change_ns - fall_ns > 3.0 * fclk_period_ns;
+    if (late_fetch)
+      $display("[%0.3f ns] channel 0: fclk_rst_n fell %0.3f ns before the first edge of full rate, and the first write left on its third edge",
+               $realtime, change_ns - fall_ns);
+    else
+      $display("[%0.3f ns] channel 0: fclk_rst_n fell %0.3f ns before the first edge of full rate", $realtime,
+               change_ns - fall_ns);
+
+    // release and wait for every SYNC
+    wait_ns(10.0);
+    @(negedge fclk);
+    release_fabric_reset();
+    for (int c = 0; c < CHANNELS; c++)
+      sync_due_ns[c] = $realtime;
+    for (int c = 0; c < CHANNELS; c++)
+      wait_sync(c, syncs[c] + 1, 1000.0);
+    wait_delivered(1000.0);
+
+    // check that no marker appeared
+    for (int c = 0; c < CHANNELS; c++)
+      if (links[c].markers != markers_before[c])
+        fail($sformatf("channel %0d: %0d markers sent around a fabric reset with no release accepted", c,
+                       links[c].markers - markers_before[c]));
+  endtask
+
+  // The reset falls in 0.5 ns steps around the pause, and the writes come one cycle apart, so that
+  // the first write reaches the FIFO just before the pause in some steps. Flits still leave on the
+  // first edges of the new clock, and each must carry exactly a write accepted before the reset.
+  task automatic reset_in_rate_pause();
+    int syncs[CHANNELS];
+    int late_fetches;
+    int steps;
+    $display("[%0.3f ns] fabric resets while channel 0 pauses for a switch to full rate", $realtime);
+    remote_delay_ns = 20.0;
+
+    // start channel 0's FIFO afresh
+    for (int c = 0; c < CHANNELS; c++)
+      syncs[c] = sync_count[c];
+    assert_fabric_reset();
+    wait_ns(10.0);
+    @(negedge fclk);
+    release_fabric_reset();
+    for (int c = 0; c < CHANNELS; c++)
+      wait_sync(c, syncs[c] + 1, 1000.0);
+
+    late_fetches = 0;
+    steps = 12;
+    for (int step = 0; step < steps; step++) begin
+      bit late_fetch;
+      reset_in_rate_pause_step(6 + step % 2, 15.75 + 0.5 * (step / 2), late_fetch);
+      if (late_fetch)
+        late_fetches++;
+    end
+    $display("[%0.3f ns] %0d of %0d steps fetched the first write after the FIFO reset", $realtime, late_fetches, steps);
+    if (late_fetches == 0)
+      fail("test setup: no fabric reset met the first write in channel 0's FIFO during a rate switch pause");
+    remote_delay_ns = 100.0;
   endtask
 
   // fclk_rst_n and every lclk_rst_n asserted together and held for 25 ns
