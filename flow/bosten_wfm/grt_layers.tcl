@@ -4,6 +4,24 @@
 # and the router asked for 22% in place of the platform's 25% reduction.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.22
 
+# Wide wires from the scan_clk leaves to the partitions
+# Each partition's scan_clk pin lies about 100 um below the leaf buffer that
+# drives it. On release-4 those nets ran on M3 (3.3 kohm for u_chan0), which
+# made 48.7 ps of wire at FF and a 163 ps slew at the pin, so u_chan0's pin
+# stayed late at FF with every flavour of its branch spent, and flat shift
+# hold inside it missed by 0.7 ps. Twice the width halves the resistance.
+create_ndr -name scan_clk_wide \
+  -width {M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+  -spacing {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] ne "wfm_channel" } {
+    continue
+  }
+  set net [[$inst findITerm scan_clk] getNet]
+  assign_ndr -ndr scan_clk_wide -net [$net getName]
+  puts "grt_layers: [$net getName] to [$inst getName]/scan_clk takes scan_clk_wide"
+}
+
 # Legalise the rows after new cells, and connect their supplies
 proc wfm_legalise { } {
   set_placement_padding -global \
