@@ -9,7 +9,10 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # drives it. On release-4 those nets ran on M3 (3.3 kohm for u_chan0), which
 # made 48.7 ps of wire at FF and a 163 ps slew at the pin, so u_chan0's pin
 # stayed late at FF with every flavour of its branch spent, and flat shift
-# hold inside it missed by 0.7 ps. Twice the width halves the resistance.
+# hold inside it missed by 0.7 ps. With twice the width and spacing, the
+# extraction still reads 3.3 kohm but 9.4 fF in place of 20.7 fF, and the
+# pin came 27.1 ps ahead of its fclk pin at FF before the ECO's balance
+# (release-4: 11.4 ps after it).
 create_ndr -name scan_clk_wide \
   -width {M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
   -spacing {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
