@@ -1,10 +1,10 @@
 Bosten-WFM 1.1 release notes
 ============================
 
-**Release 1.1 is not released.** These notes describe its candidate, built
-in release run release-4. Both levels sign off, but one project check fails
-on the top by 0.7 ps, the partition's hand-off read-back fails 3 of 20
-sessions, and the partition's release bars fail on mutants (section What is
+**Release 1.1 is not released.** These notes describe its candidate: the
+partition of release run release-4 and the top of release run release-5. Both
+levels sign off, pass ``signoff run --release`` and every project check, but
+the partition's hand-off read-back fails 3 of 20 sessions (section What is
 open). Release 1.0 (``8bc2ce7``) stays the release of record and stays
 buildable from that commit.
 
@@ -20,12 +20,14 @@ accident.
 Release commit
 --------------
 
-The candidate is ``54b688e``: the partition's layout ran on the content of
-``4142466``, the top's tree and routing on that of ``8cad5a7`` and its ECO on
-that of ``7e85103``; later commits change the project's checks, records and
-documents. Release run release-4 built both levels from an empty build folder
-on a new machine; every stage is keyed on the content of its inputs
-(*Release run of 1.1 (release-4)* in the run records). Release run release-3
+In the candidate the partition's layout ran on the content of ``4142466``,
+the top's tree on that of ``8cad5a7``, its routing on that of ``514864d`` and
+its ECO on that of ``7e85103``. Release run release-4 built both levels from
+an empty build folder on a new machine, and release run release-5 routed the
+top again from release-4's tree; every stage is keyed on the content of its
+inputs (*Release run of 1.1 (release-4)* and *Release run of 1.1
+(release-5)* in the run records). ``5556643`` changes only a comment of the
+routing hook, so a build from it routes the top again. Release run release-3
 (*Release run of 1.1 (release-3)*) was the earlier candidate, on 1.0's RTL.
 
 What changed since 1.0, and why
@@ -79,6 +81,11 @@ What changed since 1.0, and why
   shift misses go to slower flavours, and a miss that no data cell can close
   goes to the capture register's clock buffers, each swap judged in a shift
   session and in the full mode.
+* **Wide wires for the scan clock into the partitions.** Each partition's
+  ``scan_clk`` pin lies about 100 um from its leaf buffer. On M3 that wire
+  made ``u_chan0``'s pin late at FF, and flat shift hold inside it missed by
+  0.7 ps. The route stage now gives those four nets twice the width and
+  spacing.
 * **Repair without gate cloning at the top**, and setup repair after the
   shift session by sizing alone, since cloning copied kept port cells.
 * **Bench and interface (after 1.0, unchanged here).** The partition takes up
@@ -86,6 +93,9 @@ What changed since 1.0, and why
   follows at most one write accepted after its epoch closed; ``chan_busy`` is
   high whenever ``mk_return`` counts; ``fclk`` may run at any period up to
   10 ns. *Bosten-WFM 1.0 release notes*, section After 1.0, gives them.
+  From ``0eb909f`` the top bench also asserts ``fclk_rst_n`` in a rate
+  switch's clock pause with the first FIFO word in flight, which kills the
+  partition's mutant 10 and lets its release bars pass.
 
 What is signed off
 ------------------
@@ -96,30 +106,36 @@ What is signed off
    * - Item
      - ``wfm_channel``
      - ``bosten_wfm``
+   * - Release run
+     - release-4
+     - release-5
    * - Sign-off
      - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 29 checks
-   * - ``signoff run --release`` (checkout of ``54b688e``)
-     - SIGNOFF FAIL on mutants alone
-     - SIGNOFF PASS, 30 checks
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 29 checks (checkout of ``0eb909f``)
+     - SIGNOFF PASS, 30 checks (checkout of ``5556643``)
    * - Hand-off read-back, sessions within the bounds
      - 17 of 20
      - 20 of 20
    * - Setup at SS with 5% OCV, worst
      - +32.5 ps
-     - +2.7 ps
+     - +10.3 ps
    * - Hold at FF, worst
      - +12.6 ps
-     - +4.0 ps
+     - +3.6 ps
+   * - Flat shift hold inside the partitions at FF, worst
+     -
+     - +2.2 ps (``u_chan1``)
    * - Worst signal slew (limit 320 ps)
      - 283.3 ps
-     - 302.1 ps at SS
+     - 301.3 ps at SS
    * - fclk skew across the hierarchy at SS (target 100 ps)
      -
-     - 93.9 ps
+     - 93.1 ps
    * - Placed cells, cell area
      - 11,758, 1,636.1 um2
-     - 30,981, 4,618.5 um2
+     - 30,966, 4,615.4 um2
    * - Static IR drop, VDD / VSS (estimates)
      - 0.73% / 0.67%
      - 1.13% / 1.35%
@@ -127,35 +143,32 @@ What is signed off
      -
      - 2.07% / 2.21%
 
-Against 1.0: the top's setup margin fell from +11.5 to +2.7 ps (the routed
-top read -75.9 ps before the ECO, which stops at zero) and its hold margin
-rose from +3.7 to +4.0 ps; fclk skew across the hierarchy is 93.9 ps against
-88.7 ps; the partition's worst slew is 283.3 ps against 281.5 ps and the top's
-302.1 ps against 319.7 ps.
+Against 1.0: the top's setup margin fell from +11.5 to +10.3 ps (the routed
+top read -67.1 ps before the ECO) and its hold margin from +3.7 to +3.6 ps;
+fclk skew across the hierarchy is 93.1 ps against 88.7 ps; the partition's
+worst slew is 283.3 ps against 281.5 ps and the top's 301.3 ps against
+319.7 ps.
 
 What is open
 ------------
 
-* Flat shift hold inside ``u_chan0`` is -0.7 ps at FF (``make checks``). The
-  ECO took its ``scan_clk`` pin from 11.4 to 1.6 ps after its fclk pin at FF
-  and has no flavour left on either branch. The sign-off command, which times
-  the partitions through their views, does not see it.
 * The partition's hand-off read-back fails 3 of 20 sessions: input hold by
   its SS views reads up to 10.18 ps optimistic on ``reg_wdata[2]``,
   ``reg_sel`` and ``in_marker_epoch[1]``, against a bound of 10 ps.
-* ``signoff run --release`` on the partition fails on mutants: its own bench
-  catches 25 of 30 (85% needed). The survivors include two new sites of this
-  RTL in the path to ``chan_busy`` (24 and 109), which no test at the top's
-  ports kills yet, and 7, 9, 10 and 17 as before.
+* Mutants: the top bench catches 26 of 30 and 19 of 20 of the partition's.
+  Survivors 7, 9, 17 and 24 (17 and 24 caught by the partition bench) and 109
+  in the control draw have no test at the top's ports.
 * Slew margin. The plan aims the repairs 90 ps (the top's route stage) and
-  77 ps (the partition) under the limit; the run keeps 17.9 ps at the top and
+  77 ps (the partition) under the limit; the runs keep 18.7 ps at the top and
   36.7 ps at the partition.
+* Flat shift hold inside ``u_chan1`` is +2.2 ps at FF, and the ECO's scan
+  balance leaves ``u_chan1``'s and ``u_chan3``'s ``scan_clk`` pins 4.1 and
+  6.8 ps beyond its SS bound (flat timing inside both passes).
 * Output hold by the views stays optimistic at the top's outputs (up to
   107.8 ps on ``wr_ready`` at SS): time hold behind the outputs with
   the netlist and SPEF (*Bosten-WFM integration notes*, section Hand-off
   views).
-* Mutant survivors 7 and 9 are neither killed nor equivalent, and 10 is
-  proved harmless only outside resets. The partition's link reset drains the
+* Mutant survivors 7 and 9 are neither killed nor equivalent. The partition's link reset drains the
   words of 6 cycles after ``in_ready`` falls; the interface gives 6.
 * The pool and FIFO macros have typical-only models, so power, IR and the
   timing figures that rest on them are estimates.

@@ -784,9 +784,77 @@ Where the survivors stand after 1.0
      - survives
      - ``phy_tx_half`` inside a cold reset and a switch next to a link reset on a sleeping channel end one ``lclk_lo`` cycle later. Inside a cold reset the mutant's ``lclk_lo`` select can open, and its selected clocks can overlap.
    * - 10 (partition)
-     - formal run ``xfifo_slot``, outside resets; no test
-     - survives in the sign-off's count
-     - A reset of one side alone rests on reading and a probe run.
+     - formal run ``xfifo_slot``, outside resets; from ``0eb909f`` the top bench's fabric reset in a rate switch's pause (below)
+     - caught
+     -
 
 The partition's mutants check (chan-bench-1 and signoff-head-1) draws the
 same 30 mutants and reports 7, 9 and 10 as survivors. The top's reports none.
+
+Survivors after release-4
+-------------------------
+
+Release-4's RTL moved two sites into the partition's draw, and at a release
+the top bench caught 25 of 30 (all) and 19 of 20 (control), where 26 and 14
+are needed. Survivors: 7, 9, 10, 17 (caught only by the partition bench),
+24 (``link_rst_n_f`` stuck at 1 in ``link_down_f``) and 109
+(``u_sync_link_busy.q`` stuck at 0 in ``chan_busy_q``).
+
+Fabric reset in a rate switch's pause
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 10 writes slice 5 of the crossing FIFO (the header's top bits, the
+marker flag, the marker epoch and the not-a-beat flag) at the write pointer on
+every ``fclk`` edge, also while the crossing reset holds the pointer at entry
+0. It first overwrites entry 0 at the third ``fclk`` edge after
+``fclk_rst_n`` falls. A flit leaves after that only when the port falls in the
+clock pause of a switch from half to full rate, more than about three ``fclk``
+cycles before the first ``lclk_hi`` edge, and the first write since the
+FIFO's last reset reached entry 0 just before the pause. The framer then
+fetches it on the first new edge and sends it on the third (*Bosten-WFM
+interface*, Outcomes when requests meet, ``fclk_rst_n`` alone). At full rate,
+at half rate without a switch, and at link and cold resets, the framer fetches
+nothing while entry 0 is overwritten.
+
+``run_reset_fclk`` now ends with ``reset_in_rate_pause``: twelve steps in which
+channel 0 switches to half rate and sleeps with ``CTRL.GATE_EN`` clear, a
+``CHRATE0`` write of 0 starts the switch back, two writes to channel 0 follow
+6 or 7 cycles later, and ``fclk_rst_n`` falls 15.75 to 18.25 ns after the rate
+write. Each step checks that no channel sends a marker, since no release is
+offered, besides the bench's checks of every write and of the SYNC. A setup
+check fails the run when no step puts the reset more than three ``fclk``
+cycles ahead of the first write's fetch (on the RTL, 6 of 12 steps do).
+
+On the RTL both levels' benches pass (``signoff run ... --only design,bench``
+on each, run bench-m10), ``reset_fclk`` ends at 4 us in 0.16 s, and the
+step's setup check was met at 8 further ``lclk`` phases and seeds 2 to 6. With
+mutant 10 built into a scratch copy (channel 0 only), the run failed at every
+phase and seed with 7 to 9 errors, the first::
+
+  [2594.350 ns] ERROR: channel 0: 1 markers sent around a fabric reset with no release accepted
+
+``signoff run signoff/wfm_channel.toml --release`` from a checkout of
+``0eb909f`` (run release-chan-7) then caught mutant 10 in ``reset_fclk`` and
+passed, 26 of 30 (86.7%) and 19 of 20 (95.0%) by the top bench::
+
+  SIGNOFF PASS wfm_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Survivors without a test at the top's ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+By reading the RTL, no check at the top's ports that the specification
+supports was found for 24, 17 or 109:
+
+* 24 delays ``link_down_f`` by one ``fclk`` edge after ``lclk_rst_n`` falls.
+  At the top that changes ``CHSTAT`` bit 3 only in a read sampled in that
+  cycle, for which the interface gives no timing, and may let the ``fclk``
+  root gate close once in that cycle, which the interface's conditions for
+  closing it (no write in the pool, no epoch in flight, no release held)
+  allow. The partition bench catches it.
+* 17 drops the outstanding markers from ``chan_busy``. A marker outstanding
+  at the top always belongs to an epoch in flight, which keeps the block
+  awake, so the term is redundant there. The partition bench catches it.
+* 109 drops the link side's activity from ``chan_busy``. The interface ties
+  the ``fclk`` gate to the pool, the epochs and the releases, not to a
+  channel's link side, whose own gates keep it running.
+

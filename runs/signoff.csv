@@ -5,21 +5,21 @@ bosten_wfm,bench_idle_start_ns,339.6
 bosten_wfm,bench_release_interval_ns,13.6568
 bosten_wfm,bench_write_cycles_per_write,1
 bosten_wfm,bench_write_latency_full_ns,12.323
-bosten_wfm,cell_area_um2,4618.48
+bosten_wfm,cell_area_um2,4615.4
 bosten_wfm,core_area_um2,34826.1
 bosten_wfm,die_area_um2,35488.1
 bosten_wfm,excepted_endpoints,2424
 bosten_wfm,exceptions,14
-bosten_wfm,hold_slack_ns,0.004039
+bosten_wfm,hold_slack_ns,0.003646
 bosten_wfm,max_delays_ns,0.9
 bosten_wfm,multicycles,3
 bosten_wfm,period_ns,0.9434
-bosten_wfm,power_mw,320.492
+bosten_wfm,power_mw,320.481
 bosten_wfm,release_loop_ratio,0.85355
-bosten_wfm,setup_slack_ns,0.002651
+bosten_wfm,setup_slack_ns,0.010322
 bosten_wfm,synth_cells,22990
 bosten_wfm,timed_endpoints,47814
-bosten_wfm,wire_length_um,278009
+bosten_wfm,wire_length_um,278334
 wfm_channel,bench_epochs_in_flight,8
 wfm_channel,bench_idle_end_ns,1839.6
 wfm_channel,bench_idle_start_ns,339.6

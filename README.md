@@ -8,23 +8,24 @@ built in ASAP7 with OpenROAD-flow-scripts at a 1.06 GHz fabric clock: a top
 level (`bosten_wfm`) over four copies of a hardened channel partition
 (`wfm_channel`), in three modes (`full`, `half`, `shift`).
 
-![routed top, release run release-4](runs/img/bosten_wfm_routed_small.png)
+![routed top, release run release-5](runs/img/bosten_wfm_routed_small.png)
 
 **Status: signed off at `8bc2ce7` (release 1.0). Release 1.1 is not
 released yet.** Release run release-4 (*Release run of 1.1 (release-4)* in
 `runs/`) built both levels from an empty build folder with the mended channel
 resets (a SYNC after every reset; no asynchronous term in the sleep decision):
 the partition's layout at `4142466`, the top's tree at `8cad5a7` and its ECO
-at `7e85103`, with its new clock balance on extracted wires. Both levels give
-SIGNOFF PASS (`wfm_channel` 28 checks, `bosten_wfm` 29). `make checks`
-passes every check but one: fclk skew across the hierarchy now passes
-(93.9 ps at SS against 100; release-3: 108.5 ps), and flat shift hold inside
-`u_chan0` misses by 0.7 ps at FF (release-3: -15.8 ps). The partition's
-hand-off read-back fails 3 of 20 sessions by at most 0.18 ps over its bound,
-and `signoff run --release` on the partition fails on mutants (25 of 30 by
-the design's own bench, 85% needed). Those three items stand in
-`signoff/pending`. The figures below are release 1.0's (release-1) unless a
-row names release-4.
+at `7e85103`. Release run release-5 (*Release run of 1.1 (release-5)*) routed
+that top again at `514864d`, with a wide rule on the `scan_clk` nets into the
+partitions, and ran the same ECO. The partition (release-4) and the top
+(release-5) give SIGNOFF PASS (28 and 29 checks), and `make checks` passes
+every check on them (run checks-6; flat shift hold inside `u_chan0` +6.2 ps at
+FF, release-4: -0.7 ps). `signoff run --release` passes on both (run
+release-chan-7 from `0eb909f`, release-top-4 from `5556643`), with the bench
+of `0eb909f`, which kills mutant 10. One item
+stands in `signoff/pending`: the partition's hand-off read-back fails 3 of 20
+sessions by at most 0.18 ps over its bound. The figures below are release
+1.0's (release-1) unless a row names release-4 or release-5.
 
 ## Targets and measured results
 
@@ -42,25 +43,25 @@ typical-only models and are estimates.
 | Write latency at full rate | at most 16.49 ns | 12.32 ns | bench `+test=latency` |
 | Write latency at half rate | at most 24.49 ns | 19.5 ns | bench `+test=latency` |
 | Rate switch under traffic: no lost, reordered or duplicated flit, resume within 64 lclk | pass | passes | bench `+test=rate_switch` |
-| Setup at SS with 5% OCV, every mode | slack at least 0 | partition +25.3 ps; top +11.5 ps; release-4: partition +32.5 ps, top +2.7 ps | release-1, release-4 |
-| Hold at every corner and mode | slack at least 0 | partition +8.6 ps; top +3.7 ps (FF); flat shift hold inside the partitions at least +8.9 ps (FF); release-4: partition +12.6 ps, top +4.0 ps (FF), flat shift hold inside `u_chan0` -0.7 ps at FF (fails `make checks`), inside the other partitions at least +6.1 ps | release-1, release-4 |
-| Slew on signal pins | at most 320 ps | partition 281.5 ps; top 319.7 ps at SS, and 60 partition input pins up to 432.1 ps that the views of release-1 left unchecked; release-4: partition 283.3 ps, top 302.1 ps at SS (`u_chan0/scan_in[0]`) | release-1, release-4 |
+| Setup at SS with 5% OCV, every mode | slack at least 0 | partition +25.3 ps; top +11.5 ps; release-4: partition +32.5 ps, top +2.7 ps; release-5: top +10.3 ps | release-1, release-4, release-5 |
+| Hold at every corner and mode | slack at least 0 | partition +8.6 ps; top +3.7 ps (FF); flat shift hold inside the partitions at least +8.9 ps (FF); release-4: partition +12.6 ps, top +4.0 ps (FF), flat shift hold inside `u_chan0` -0.7 ps at FF (fails `make checks`); release-5: top +3.6 ps (FF), flat shift hold inside the partitions at least +2.2 ps at FF (`u_chan1`; `u_chan0` +6.2 ps) | release-1, release-4, release-5 |
+| Slew on signal pins | at most 320 ps | partition 281.5 ps; top 319.7 ps at SS, and 60 partition input pins up to 432.1 ps that the views of release-1 left unchecked; release-4: partition 283.3 ps, top 302.1 ps at SS (`u_chan0/scan_in[0]`); release-5: top 301.3 ps at SS (the same pin) | release-1, release-4, release-5 |
 | Clock slew at TT | at most 60 ps | top 34.4 ps | release-1 |
-| SLVT share | at most 32% | partition 21.7%, top 14.6%, whole design 18.9%; release-4: partition 21.1%, top 14.8%, whole design 18.6% | release-1, release-4 |
+| SLVT share | at most 32% | partition 21.7%, top 14.6%, whole design 18.9%; release-4: partition 21.1%, top 14.8%, whole design 18.6%; release-5: top 14.7%, whole design 18.5% | release-1, release-4, release-5 |
 | Utilization at RTL freeze | 54% | partition 54.9%, top 51.6% | release-1 (`make check-utilization`) |
 | Channels between partitions | at most 12 um | 3.078 um | floorplan, `runs/rtl_freeze.rst` |
 | Die area | top at most 35,500 um2, partition at most 5,400 um2 | 35,488 um2 and 5,393.7 um2 | release-1 |
 | Skew per clock in a partition | 80 ps | fclk 53.7 ps, lclk 59.1 ps at SS; release-4: fclk 56.9 ps, lclk 51.7 ps at SS | release-1, release-4 |
-| fclk skew across the hierarchy | 100 ps | 88.7 ps at SS, 59.9 ps at FF; release-4: 93.9 ps at SS, 75.0 ps at FF | release-1, release-4 |
+| fclk skew across the hierarchy | 100 ps | 88.7 ps at SS, 59.9 ps at FF; release-4: 93.9 ps at SS, 75.0 ps at FF; release-5: 93.1 ps at SS, 74.4 ps at FF | release-1, release-4, release-5 |
 | Insertion, lclk through the mux | 420 ps | 384.6 ps at SS (half); release-4: 367.5 ps at SS | release-1, release-4 |
-| Insertion, fclk at any sink | 600 ps | 536.6 ps at SS, 315.5 ps at FF; release-4: 546.8 ps at SS, 323.4 ps at FF | release-1, release-4 |
-| Idle standard-cell power against full load | at most 15% | whole design 2.04% (full), 2.18% (half); release-4: 2.07% and 2.21%; estimates | release-1, release-4, *Bosten-WFM idle power* |
+| Insertion, fclk at any sink | 600 ps | 536.6 ps at SS, 315.5 ps at FF; release-4: 546.8 ps at SS, 323.4 ps at FF; release-5: 549.2 ps at SS, 324.8 ps at FF | release-1, release-4, release-5 |
+| Idle standard-cell power against full load | at most 15% | whole design 2.04% (full), 2.18% (half); release-4 and release-5: 2.07% and 2.21%; estimates | release-1, release-4, release-5, *Bosten-WFM idle power* |
 | Gray pointer bit-to-bit skew | 400 ps | at most 126.2 ps at SS; release-4: at most 112.3 ps | release-1, release-4 |
 | Static IR drop | 3% (1.0% partition, 2.0% top) | top 1.13% VDD, 1.35% VSS; partition 0.73% VDD, 0.67% VSS; sums 1.85% and 2.02%; release-4 the same to the hundredth but a VDD sum of 1.86%; estimates | release-1, release-4 |
 | Coverage, lines and branches | 90% | top 99.9% / 99.4%, partition 99.7% / 99.4% | `runs/bench.rst` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 20, partition 27 / 20 (26 / 20 by the top bench alone); release-4: top 30 / 20, partition 25 / 19 by the design's own bench, which binds at `signoff run --release` (fails) | signoff-head-1, `runs/bench.rst`, release-4 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 20, partition 27 / 20 (26 / 20 by the top bench alone); release-4's RTL with the bench of `0eb909f`: top 30 / 20, partition 26 / 19 by the design's own bench, which binds at `signoff run --release` | signoff-head-1, `runs/bench.rst`, release-chan-7, release-top-3 |
 | Cells | about 21,000 a partition, 17,000 top | 8,015 and 22,970 at synthesis (EPOCHS = 8) | release-1 |
-| Placed cells | about 101,000 in all; about 54,400 synthesized cells once the plan measured them (*Bosten-WFM plan*, Measured counts) | 11,697 a partition and 30,671 at the top, 77,459 in all; release-4: 11,758 a partition and 30,981 at the top, 78,013 in all | release-1, release-4 |
+| Placed cells | about 101,000 in all; about 54,400 synthesized cells once the plan measured them (*Bosten-WFM plan*, Measured counts) | 11,697 a partition and 30,671 at the top, 77,459 in all; release-4: 11,758 a partition and 30,981 at the top, 78,013 in all; release-5: 30,966 at the top, 77,998 in all | release-1, release-4, release-5 |
 | Data port cells | one cell beside each data port's pin | partition: 677 ports, at most 4.24 um; top: 1,710 ports, at most 2.44 um (final databases) | release-4 |
 
 Rate switch figures for each channel and direction, and what the bench leaves
@@ -99,6 +100,14 @@ Closed:
   in `make checks` (both final databases). The check fails on release-1's
   layouts (966 faults in the partition, 2,039 at the top) and passes on
   release-2's, release-3's (pass 4 at the top) and release-4's final databases.
+- Release run release-5: the top routed again with a wide rule on the
+  four `scan_clk` nets into the partitions (`514864d`), its ECO, sign-off
+  (SIGNOFF PASS, 29 checks, setup +10.3 ps, hold +3.6 ps) and `make checks`,
+  which passes every check (run checks-6; flat shift hold inside `u_chan0`
+  +6.2 ps at FF). The top's 20 hand-off read-back sessions pass (handoff-11),
+  and `signoff run --release` passes on it (release-top-4, 30 checks).
+  `runs/signoff.csv`, the top's report excerpts and routed pictures come
+  from it; the partition's come from release-4.
 - Release run release-4 (release 1.1): SIGNOFF PASS on both levels
   (`wfm_channel` 28 checks, `bosten_wfm` 29), `signoff run --release` on
   the top (30 checks, checkout of `54b688e`), and every project check of `make checks` but the one below:
@@ -106,17 +115,21 @@ Closed:
   and scan rules at both final databases, utilization, SLVT share, Gray skew,
   skew and insertion at both levels (fclk across the hierarchy 93.9 ps at
   SS), and flat timing of the partition and of the top in full and half.
-  The top's 20 hand-off read-back sessions pass. `runs/signoff.csv`, the
-  report excerpts in `runs/reports` and the pictures in `runs/img` come from
-  it. Release run release-3 (*Release run of 1.1 (release-3)*) is the
+  The top's 20 hand-off read-back sessions pass. Release run release-3 (*Release run of 1.1 (release-3)*) is the
   earlier candidate, on the RTL of 1.0.
 - CI (`bash .ci/run`) passed from a clean clone with an empty HOME at
   `da0f211`, at `4cad334`, and with the new benches at `5f66559`,
   `b8da545` and `ea2ec3c` (7 steps, 0 failed each), whose flow scripts are
   those of `8bc2ce7`, and at `3461f0d` and `5a59c6b` with the port cells of release 1.1, and at
   `3da3212` with release-3's flow, at `b4f297b`, and at `28ccc61` and
-  `e1ca4e8` with the flow of release-3 pass 4, and at `54b688e` with release-4's RTL, benches and flow (7 steps, 0 failed each).
-- Mutant survivor 10 is proved harmless outside resets (`make proofs`).
+  `e1ca4e8` with the flow of release-3 pass 4, and at `54b688e` with release-4's RTL, benches and flow, and at `0eb909f` with the bench that kills mutant 10 (7 steps, 0 failed each).
+- Mutant survivor 10 is proved harmless outside resets (`make proofs`), and
+  from `0eb909f` the top bench kills it: `reset_fclk` asserts `fclk_rst_n`
+  in a rate switch's clock pause with the first FIFO word in flight
+  (*Testbench on the RTL*, section Survivors after release-4). With it,
+  `signoff run --release` passes on release-4's partition (run
+  release-chan-7, 29 checks; 26 of 30 and 19 of 20 by the top bench) and on
+  its top (run release-top-3, 30 checks), from a checkout of `0eb909f`.
 - Mutant survivors 17 and 92 are killed: 92 by the top bench's marker-order
   check, 17 by the partition bench (`tb/wfm_chan_tb.sv`, an extra bench of the
   partition's sign-off), which slows `fclk` as the interface now allows
@@ -124,31 +137,25 @@ Closed:
 
 Open:
 - Release 1.1 is not released (`signoff/pending`, *Release run of 1.1
-  (release-4)*):
-  - Flat shift hold inside `u_chan0` is -0.7 ps at FF (alone +13.5 ps, loss
-    14.2 ps). The ECO's clock balance took its `scan_clk` pin from 11.4 to
-    1.6 ps after its fclk pin at FF, with every buffer of its `scan_clk`
-    branch in SL and every buffer above its fclk pin in R, so flavours have
-    nothing left; the tree stage's aim for that chain would need routing's
-    drift (+9.2 ps on this run) or a new route.
+  (release-4)*, *Release run of 1.1 (release-5)*):
   - The partition's hand-off read-back fails 3 of 20 sessions: input hold by
     the SS views up to 10.18 ps optimistic against the +10 ps bound
     (`reg_wdata[2]`, `reg_sel`, `in_marker_epoch[1]`). Release-3's partition
     passed all 20.
-  - `signoff run --release` on the partition fails on mutants: 25 of 30 (all)
-    and 19 of 20 (control) caught by the design's own bench, where 85% is
-    needed. Survivors 24 (the link reset's term in `link_down_f`, which
-    delays `chan_busy` by one edge) and 109 (`u_sync_link_busy.q` in
-    `chan_busy_q`) are new sites of this RTL; no test at the top's ports
-    kills them yet. 17 is killed by the partition bench only.
-- Top slew margin. Release-4's top passes at 302.1 ps at SS
-  (`u_chan0/scan_in[0]`), 17.9 ps under the limit; the plan's margins (90 ps
+- Top slew margin. Release-5's top passes at 301.3 ps at SS
+  (`u_chan0/scan_in[0]`), 18.7 ps under the limit; the plan's margins (90 ps
   at the route stage's repair, 20 ps at the ECO) are not reached on that pin.
   Release-3's passes 1 to 3 failed on slew (343.8, 398.1 and 368.6 ps);
   *Release run of 1.1 (release-3)* gives each cause.
-- Top timing margins. Release-4's top holds at +4.0 ps at FF and sets up at
-  +2.7 ps at SS (release-1: +3.7 and +11.5 ps); the routed top read -75.9 ps
-  of setup before the ECO, which closes both to zero and no further.
+- Top timing margins. Release-5's top holds at +3.6 ps at FF and sets up at
+  +10.3 ps at SS (release-4: +4.0 and +2.7 ps; release-1: +3.7 and +11.5 ps);
+  the routed top read -67.1 ps of setup before the ECO (release-4: -75.9 ps),
+  which closes both to zero and a little beyond. Flat shift hold inside
+  `u_chan1` is +2.2 ps at FF, 11.4 ps under the partition alone.
+- The ECO's clock balance keeps fewer `scan_clk` swaps than the SS bound
+  needs when it estimates them from a trial in proportion: on release-5
+  `u_chan1` and `u_chan3` stay 4.1 and 6.8 ps beyond the bound at SS (flat
+  timing inside both passes).
 - The ECO's detailed route on a routed top (a delay cell or slew repeater)
   did not settle on release-2 and was stopped on release-3's ECO trial. The
   flow now avoids it (shift hold by flavour and clock-buffer swaps, slew
@@ -176,9 +183,12 @@ Open:
   9 equals the RTL's mux outside the reset windows (`reset_lo`). Each moves a
   rate switch by one `lclk_lo` cycle, which the interface leaves free, so no
   test at the ports fails on either. Inside a cold reset, 9 can also open the
-  `lclk_lo` select and overlap the selected clocks. Survivor 10 is proved
-  only outside resets (*Testbench on the RTL*). The rate mux's formal run holds
-  only without resets after power-up.
+  `lclk_lo` select and overlap the selected clocks. The rate mux's formal
+  run holds only without resets after power-up. Release-4's RTL adds
+  survivors 24 and 17, which only the partition bench catches, and 109 in
+  the control draw, which no bench catches; by reading the RTL, no check at
+  the top's ports that the interface supports was found for them
+  (*Testbench on the RTL*, section Survivors after release-4).
 - The partition bench found that a link reset drains only the markers taken
   within 6 cycles after `in_ready` falls, where the partition's own comment
   and the interface said 8. A marker taken in the seventh or eighth cycle is
