@@ -133,7 +133,22 @@ shift hold inside ``u_chan1`` at FF is the thinnest, +2.2 ps, where it lost
 ``make handoff`` and ``make check-handoff-top`` (run handoff-11): all 20 top
 sessions pass. The partition's views and their read-back were not run
 again, since none of their inputs changed; handoff-10's result stands (3 of
-20 sessions, input hold up to 10.18 ps optimistic against +10).
+20 sessions, input hold up to 10.18 ps optimistic against +10). Its tables
+show the same shift on each of the three ports at SS::
+
+   port                 setup view / netlist   hold view / netlist
+   reg_wdata[2]         960.98 / 968.29        -114.88 / -125.06
+   reg_sel              874.51 / 882.06        -114.12 / -124.18
+   in_marker_epoch[1]   969.39 / 977.07         -96.87 / -107.04
+
+Setup by the view is 7.3 to 7.7 ps pessimistic where hold is 10.1 to 10.2 ps
+optimistic, so the view sees the capturing registers' clock about 9 ps
+earlier than the netlist. The views are written with an ideal clock port
+(no driving cell, since ``write_timing_model`` would count its delay into
+every arc), while the read-back drives ``fclk`` through the constraints'
+BUFx2, which a probe session on the partition read at 48.6 to 51.6 ps of
+slew at SS. That slew is the likely cause; no view was written at that slew
+to test it.
 
 Release bars
 ------------

@@ -141,7 +141,11 @@ Open:
   - The partition's hand-off read-back fails 3 of 20 sessions: input hold by
     the SS views up to 10.18 ps optimistic against the +10 ps bound
     (`reg_wdata[2]`, `reg_sel`, `in_marker_epoch[1]`). Release-3's partition
-    passed all 20.
+    passed all 20. On the same ports setup by the view reads 7.3 to 7.7 ps
+    pessimistic, so the view sees the capturing registers' clock about 9 ps
+    early. A likely cause, not yet tested by a run: the views are written
+    with an ideal clock port, while the read-back drives `fclk` through the
+    constraints' BUFx2 (about 50 ps of slew at SS).
 - Top slew margin. Release-5's top passes at 301.3 ps at SS
   (`u_chan0/scan_in[0]`), 18.7 ps under the limit; the plan's margins (90 ps
   at the route stage's repair, 20 ps at the ECO) are not reached on that pin.
