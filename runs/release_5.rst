@@ -147,8 +147,37 @@ earlier than the netlist. The views are written with an ideal clock port
 (no driving cell, since ``write_timing_model`` would count its delay into
 every arc), while the read-back drives ``fclk`` through the constraints'
 BUFx2, which a probe session on the partition read at 48.6 to 51.6 ps of
-slew at SS. That slew is the likely cause; no view was written at that slew
-to test it.
+slew at SS.
+
+A trial (run handoff-12, not kept) wrote every view with each clock port at
+the slew that the constraints' driving cell gives it at that corner
+(measured in the hand-off's constraints session, ``fclk`` 51.6 ps rising at
+SS on the partition), and read both levels back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Ideal clock ports (handoff-10, handoff-11)
+     - Clock ports at the driving cell's slew (handoff-12)
+   * - Partition, input hold at SS, largest difference
+     - +10.18 ps (3 ports outside)
+     - -4.97 ps (none outside)
+   * - Partition, shift setup at SS, largest difference
+     - -23.37 ps
+     - -27.88 ps (261 ports outside, ``scan_out`` and ``phy_tx_data``)
+   * - Top, shift setup at SS
+     - within the bounds
+     - 2 inputs outside (``scan_in[20]`` +10.06, ``scan_in[23]`` +10.15 ps)
+   * - Sessions passing
+     - partition 17 of 20, top 20 of 20
+     - partition 19 of 20, top 19 of 20
+
+The clock port's slew is the cause of the input hold miss: with it, every
+input hold session passes. The same slew moves the partition's clock-to-output
+in shift 4.5 ps further to the pessimistic side, past the -25 ps bound, and
+two of the top's scan inputs past +10 ps, so the trial was not kept and the
+views stay as they were written in release-4 and release-5.
 
 Release bars
 ------------

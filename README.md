@@ -143,9 +143,12 @@ Open:
     (`reg_wdata[2]`, `reg_sel`, `in_marker_epoch[1]`). Release-3's partition
     passed all 20. On the same ports setup by the view reads 7.3 to 7.7 ps
     pessimistic, so the view sees the capturing registers' clock about 9 ps
-    early. A likely cause, not yet tested by a run: the views are written
-    with an ideal clock port, while the read-back drives `fclk` through the
-    constraints' BUFx2 (about 50 ps of slew at SS).
+    early, because the views are written with an ideal clock port while the
+    read-back drives `fclk` through the constraints' BUFx2 (about 50 ps of
+    slew at SS). Views written at that slew (trial handoff-12) pass every
+    input hold session but push the partition's shift setup to -27.88 ps
+    against the -25 ps bound and two top scan inputs to +10.15 ps, so they
+    were not kept.
 - Top slew margin. Release-5's top passes at 301.3 ps at SS
   (`u_chan0/scan_in[0]`), 18.7 ps under the limit; the plan's margins (90 ps
   at the route stage's repair, 20 ps at the ECO) are not reached on that pin.
