@@ -24,8 +24,10 @@ FF, release-4: -0.7 ps). `signoff run --release` passes on both (run
 release-chan-7 from `0eb909f`, release-top-4 from `5556643`), with the bench
 of `0eb909f`, which kills mutant 10. One item
 stands in `signoff/pending`: the partition's hand-off read-back fails 3 of 20
-sessions by at most 0.18 ps over its bound. The figures below are release
-1.0's (release-1) unless a row names release-4 or release-5.
+sessions by at most 0.18 ps over its bound. Release-5 reused release-4's
+build folder for the partition and the top's tree, so no clean-checkout
+`make signoff` of the current commit has been run yet. The figures below are
+release 1.0's (release-1) unless a row names release-4 or release-5.
 
 ## Targets and measured results
 
