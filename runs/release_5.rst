@@ -204,4 +204,7 @@ What was not run
 The top was routed again from release-4's tree; the partition, synthesis,
 placement and the tree were not run again. ``5556643`` corrects only the
 hook's comment, but the route stage is keyed on the hook's content, so the
-next ``make`` routes the top again.
+next ``make`` routes the top again. A plain ``make handoff`` did so before
+the trial views above (run route-restart) and was stopped in the first
+detailed-route pass; the trial then ran with ``TOP_RESULTS`` given on the
+command line, which skips the top's stages.
