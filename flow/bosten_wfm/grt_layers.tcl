@@ -4,25 +4,23 @@
 # and the router asked for 22% in place of the platform's 25% reduction.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.22
 
-# Wide wires from the scan_clk leaves to the partitions
+# Wide spacing on the scan_clk leaves to the partitions
 # Each partition's scan_clk pin lies about 100 um below the leaf buffer that
-# drives it. On release-4 those nets ran on M3 (3.3 kohm for u_chan0), which
-# made 48.7 ps of wire at FF and a 163 ps slew at the pin, so u_chan0's pin
-# stayed late at FF with every flavour of its branch spent, and flat shift
-# hold inside it missed by 0.7 ps. With twice the width and spacing, the
-# extraction still reads 3.3 kohm but 9.4 fF in place of 20.7 fF, and the
-# pin came 27.1 ps ahead of its fclk pin at FF before the ECO's balance
-# (release-4: 11.4 ps after it).
-create_ndr -name scan_clk_wide \
-  -width {M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+# drives it, and on a plain route that net's coupling made a slew of about
+# 160 ps at the pin and left u_chan0's scan_clk pin late at FF. The four nets
+# take twice the spacing at the minimum width. Wider wires are not allowed:
+# M4 to M7 may not be drawn at an even multiple of their minimum width
+# (M4.W.3 to M7.W.3), and M2 and M3 take only the widths of their width table.
+create_ndr -name scan_clk_spaced \
+  -width {M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
   -spacing {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] getName] ne "wfm_channel" } {
     continue
   }
   set net [[$inst findITerm scan_clk] getNet]
-  assign_ndr -ndr scan_clk_wide -net [$net getName]
-  puts "grt_layers: [$net getName] to [$inst getName]/scan_clk takes scan_clk_wide"
+  assign_ndr -ndr scan_clk_spaced -net [$net getName]
+  puts "grt_layers: [$net getName] to [$inst getName]/scan_clk takes scan_clk_spaced"
 }
 
 # Legalise the rows after new cells, and connect their supplies
