@@ -1679,6 +1679,16 @@ module wfm_tb;
     remote_delay_ns = 100.0;
   endtask
 
+  // A cold reset returns the rate to full, so phy_tx_half must be low as well as phy_tx_valid.
+  // phy_tx_data keeps its last flit, and the fabric and AHB outputs are checked at every fclk edge.
+  task automatic check_phy_reset_values();
+    $display("[%0.3f ns] checking the PHY outputs 8 lclk_lo cycles into the cold reset", $realtime);
+    for (int c = 0; c < CHANNELS; c++)
+      if (tx_valid[c] || tx_half[c])
+        fail($sformatf("channel %0d: phy_tx_valid %0d, phy_tx_half %0d 8 lclk_lo cycles into a cold reset (expected 0 0)",
+                       c, tx_valid[c], tx_half[c]));
+  endtask
+
   // fclk_rst_n and every lclk_rst_n asserted together and held for 25 ns
   task automatic assert_cold_reset();
     for (int c = 0; c < CHANNELS; c++)
@@ -1688,7 +1698,11 @@ module wfm_tb;
     link_reset_seen = 1;
     for (int c = 0; c < CHANNELS; c++)
       syncs_expected[c]++;
-    wait_ns(25.0);
+
+    // check the PHY outputs after 8 lclk_lo cycles, then hold the reset
+    #16.0;
+    check_phy_reset_values();
+    wait_ns(9.0);
   endtask
 
   // A cold reset while every PHY still shows the echo {0, 0} and the word that counts the last
@@ -1775,6 +1789,7 @@ module wfm_tb;
   // both resets together in mid-traffic, two channels at half rate
   task automatic run_reset_cold();
     int sync_before[CHANNELS];
+    int switches_before[CHANNELS];
     cold_reset_stale_word();
     $display("[%0.3f ns] cold reset in mid-traffic", $realtime);
     write_mode = 1;
@@ -1793,12 +1808,23 @@ module wfm_tb;
     @(negedge fclk);
     lclk_rst_n = 4'b1111;
     release_fabric_reset();
+    for (int c = 0; c < CHANNELS; c++)
+      switches_before[c] = switches_seen[c];
     ahb_expect(channel_addr(3, OFFSET_CHRATE), 32'h0, '1, "CHRATE3 read in the first cycle after a cold reset", -1);
     for (int c = 0; c < CHANNELS; c++)
       wait_sync(c, sync_before[c] + 1, 1000.0);
     for (int c = 0; c < CHANNELS; c++)
       wait_rate(c, 400.0);
     wait_ns(300.0);
+
+    // check that every channel stayed at full rate, with CHRATE at 0 since the reset
+    $display("[%0.3f ns] phy_tx_half changes since the cold reset ended: %0d %0d %0d %0d", $realtime,
+             switches_seen[0] - switches_before[0], switches_seen[1] - switches_before[1],
+             switches_seen[2] - switches_before[2], switches_seen[3] - switches_before[3]);
+    for (int c = 0; c < CHANNELS; c++)
+      if (switches_seen[c] != switches_before[c])
+        fail($sformatf("channel %0d: phy_tx_half changed %0d times after the cold reset, with no rate write",
+                       c, switches_seen[c] - switches_before[c]));
     drain(4000.0);
     check_quiet_registers();
   endtask
