@@ -71,6 +71,7 @@ checks:
 	@status=0; \
 	$(MAKE) --no-print-directory -k sim-checks || status=1; \
 	$(MAKE) --no-print-directory -k sta-checks || status=1; \
+	$(MAKE) --no-print-directory -k layout-checks || status=1; \
 	exit $$status
 
 signoff-chan: chan-final
@@ -82,4 +83,5 @@ signoff-top: top-final
 -include flow/flow.mk
 -include scripts/sim_checks.mk
 -include scripts/sta_checks.mk
+-include scripts/layout_checks.mk
 -include flow/handoff.mk

@@ -41,6 +41,7 @@ make -s ci-function-chan >build/ci/function-chan.log 2>&1 &
 chan_job=$!
 
 run_step lint make -s lint
+run_step layout-rules-fault make -s check-layout-rules-fault
 run_step chan-gp-gate make -s chan-ci
 run_step chan-early make -s ci-early-chan
 run_step top-synth make -s top-synth CHAN_ABSTRACT_SOURCE=3_place
