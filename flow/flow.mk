@@ -52,7 +52,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/bosten_wfm/base
 CHAN_RTL = $(CURDIR)/rtl/wfm_pkg.sv $(sort $(wildcard $(CURDIR)/rtl/lib/*.sv $(CURDIR)/rtl/channel/*.sv))
 TOP_RTL = $(CHAN_RTL) $(sort $(wildcard $(CURDIR)/rtl/top/*.sv))
 SYNTH_SCRIPTS = $(addprefix $(CURDIR)/flow/common/,cells.mk stage.sh synth.tcl size.tcl scan.tcl)
-FLOORPLAN_SCRIPTS = $(addprefix $(CURDIR)/flow/common/,floorplan.tcl scan.tcl scan_swap.tcl)
+FLOORPLAN_SCRIPTS = $(addprefix $(CURDIR)/flow/common/,floorplan.tcl scan.tcl scan_swap.tcl pdn_pads.tcl)
 PLACE_SCRIPTS = $(addprefix $(CURDIR)/flow/common/,scan.tcl scan_stitch.tcl connect.tcl scan_enable.tcl port_buffers.tcl \
   port_cells.tcl supply_tie.tcl)
 PLACE_REPORTS = $(addprefix $(CURDIR)/flow/common/,picture.tcl place_report.tcl slack.tcl)

@@ -87,6 +87,7 @@ export POST_MACRO_PLACE_TCL = $(WFM_ROOT)/flow/bosten_wfm/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M3 M5
 export PDN_TCL = $(WFM_ROOT)/flow/bosten_wfm/pdn.tcl
+export POST_PDN_TCL = $(WFM_ROOT)/flow/common/pdn_pads.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

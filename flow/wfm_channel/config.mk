@@ -46,6 +46,7 @@ export POST_MACRO_PLACE_TCL = $(WFM_ROOT)/flow/wfm_channel/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M3 M5
 export PDN_TCL = $(WFM_ROOT)/flow/wfm_channel/pdn.tcl
+export POST_PDN_TCL = $(WFM_ROOT)/flow/common/pdn_pads.tcl
 export PRE_IO_PLACEMENT_TCL = $(WFM_ROOT)/flow/wfm_channel/pin_clearance.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
