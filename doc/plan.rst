@@ -1054,6 +1054,16 @@ The partitions route on M1 to M5, with signal pins on M3 and M5 and power
 straps on M5. The top routes on M1 to M7 and crosses the partitions on M6 and
 M7. The top's grid joins each partition's M5 straps from M6.
 
+At both levels the grid drops from the M5 straps to the M2 rails through via
+stacks whose M3 pad is drawn 40 nm high (``flow/common/pdn_pads.tcl``). A
+signal wire on the next M3 track passes 21 nm from the pad, which is legal
+beside a long edge (M3.S.1, 18 nm) but not beside an end of 36 nm or less
+(M3.S.2, 25 nm), and the stacks alone give pads 28 to 34 nm high. The four
+``scan_clk`` nets from the top's leaf buffers to the partitions take twice the
+spacing at the minimum width (``scan_clk_spaced``). Wider wires are not an
+option there, because M4 to M7 may not be drawn at an even multiple of their
+minimum width (W.3) and M2 and M3 take only the widths of their width table.
+
 Power
 -----
 
@@ -1175,6 +1185,9 @@ The testbench is written from *Bosten-WFM interface*. Its runs and figures:
    * - ``reset_fclk``, ``reset_lclk``
      - Each reset alone in mid-traffic, an access in the first cycle after
      -
+   * - ``reset_cold``
+     - Both resets together in mid-traffic with two channels at half rate, the PHY outputs at their reset values 8 ``lclk_lo`` cycles in, no rate change after
+     -
    * - ``idle``
      - No traffic, each reset while asleep, accesses as a gate closes, activity for idle power
      -
@@ -1182,4 +1195,7 @@ The testbench is written from *Bosten-WFM interface*. Its runs and figures:
 The project's own scripts cover what sign-off does not measure: scan shift
 through every chain, a four-state run with no unknown control output after
 reset, flat timing across the hierarchy, utilization, SLVT share, skew,
-insertion delay, Gray bus skew and the idle power ratio.
+insertion delay, Gray bus skew, the idle power ratio, and wire widths and
+short-edge gaps over the whole die of each level. Sign-off's drc samples
+windows of a large die, and the flow's deck drops its M1 to M3 tip markers
+wherever a facing polygon also has a long edge.

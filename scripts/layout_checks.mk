@@ -13,8 +13,7 @@ layout-checks:
 	exit $$status
 
 # Wire widths and short-edge gaps over the whole die
-# The top reads the partition's GDS as well, since its own holds only the
-# partition's cell.
+# The top's GDS holds the partition's, merged at each copy by the flow.
 check-layout-rules-chan:
 	@mkdir -p $(LAYOUT_CHECKS_DIR)
 	LAYOUT_GDS="$(CHAN_RESULTS)/6_final.gds" LAYOUT_TOP=wfm_channel LAYOUT_LAYERS="M2 M3 M4 M5" \
@@ -22,7 +21,7 @@ check-layout-rules-chan:
 
 check-layout-rules-top:
 	@mkdir -p $(LAYOUT_CHECKS_DIR)
-	LAYOUT_GDS="$(TOP_RESULTS)/6_final.gds $(CHAN_RESULTS)/6_final.gds" LAYOUT_TOP=bosten_wfm LAYOUT_LAYERS="M2 M3 M4 M5 M6 M7" \
+	LAYOUT_GDS="$(TOP_RESULTS)/6_final.gds" LAYOUT_TOP=bosten_wfm LAYOUT_LAYERS="M2 M3 M4 M5 M6 M7" \
 	  LAYOUT_REPORT=$(LAYOUT_CHECKS_DIR)/bosten_wfm.rpt $(LAYOUT_RULES)
 
 # The check once on a bad input, where it must fail
