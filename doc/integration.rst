@@ -33,7 +33,9 @@ from release-1's routed databases (run handoff-3).
      - any
      - any
      - Layout for the chip's stream-out, DRC and LVS. The top's GDS contains
-       the partition's four copies.
+       the partition's four copies. Its top cell draws every pin, its own and
+       the partitions', on the metal's drawing layer as well as on the pin
+       purpose (datatype 251).
    * - LEF abstract
      - ``LEVEL.lef``
      - any
@@ -179,6 +181,14 @@ section Port cells).
 
 The block routes on M1 to M7, and you may route over it on M8 and above. The
 partitions route on M1 to M5, and the top crosses them on M6 and M7.
+
+The streamed partition draws its pins on the pin purpose alone, and its wires
+stop inside them. The top's wires to a partition pin also stop inside it, so
+on the drawing layer alone the two ends lie 2 nm apart at each partition pin
+on M3. The top's final stage therefore draws each pin rectangle of the top and
+of the four partition copies again on its drawing layer in the top cell. If
+you use the partition's GDS on its own, take its pin purpose as metal, or draw
+its pins in the same way.
 
 Supply
 ------

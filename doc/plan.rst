@@ -1063,6 +1063,10 @@ beside a long edge (M3.S.1, 18 nm) but not beside an end of 36 nm or less
 spacing at the minimum width (``scan_clk_spaced``). Wider wires are not an
 option there, because M4 to M7 may not be drawn at an even multiple of their
 minimum width (W.3) and M2 and M3 take only the widths of their width table.
+The top's final stage draws each pin of the top and of the partition copies on
+its metal's drawing layer as well as on the pin purpose
+(``flow/common/gds_pins.py``), because the wires on both sides of a partition
+pin stop inside it, 2 nm apart on M3.
 
 Power
 -----

@@ -184,7 +184,9 @@ FINAL_REPORTS = $(addprefix $(CURDIR)/flow/common/,route_report.tcl route_pictur
 # late_stages LEVEL WORK RESULTS ORFS TREE_INPUTS ROUTE_INPUTS AFTER_SHIFT ECO:
 # the tree, routing and final stages of one level; AFTER_SHIFT, if given, is a
 # script that the tree stage runs after the shift session, and ECO, if given,
-# names the ECO stage that the final stage then follows
+# names the ECO stage that the final stage then follows, and makes the final
+# stage draw the top's and the partitions' pins on the drawing layers
+# (flow/common/gds_pins.py)
 define late_stages
 $(1)-cts: $(1)-place
 	$$(STAGE) $(2)/cts.stamp $(3)/4_cts.odb \
@@ -202,9 +204,11 @@ $(1)-route: $(1)-cts
 
 $(1)-final: $(1)-$(if $(8),eco,route)
 	$$(STAGE) $(2)/final.stamp $(3)/6_final.gds \
-	  $(2)/$(if $(8),eco,route).stamp $$(FINAL_REPORTS) -- \
+	  $(2)/$(if $(8),eco,route).stamp $$(FINAL_REPORTS) $(if $(8),$$(CURDIR)/flow/common/gds_pins.py) -- \
 	  bash -c "env QT_QPA_PLATFORM=offscreen $$($(4)) do-final && \
 	    $$($(4)) do-gds && \
+	    $(if $(8),env GDS_PINS_FILE=$(3)/6_final.gds GDS_PINS_TOP=bosten_wfm GDS_PINS_BLOCKS=wfm_channel \
+	      klayout -b -r $$(CURDIR)/flow/common/gds_pins.py &&) \
 	    $$($(4)) run RUN_SCRIPT=$$(CURDIR)/flow/common/route_report.tcl \
 	      RUN_LOG_NAME_STEM=6_figures WFM_REPORT_STAGE=6_final && \
 	    env QT_QPA_PLATFORM=offscreen $$($(4)) run RUN_SCRIPT=$$(CURDIR)/flow/common/route_picture.tcl \
