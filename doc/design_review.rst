@@ -126,7 +126,7 @@ before).
      - medium
      - A tolerance of 15 ps against a shift hold margin of 15 ps leaves nothing for the 5% derates on the roughly 300 ps of delivery that each pin does not share with the other (about 30 ps at SS), nor for the change from estimated to routed wires. A crossing path would then see up to 45 ps where the partition repaired for 15.
      - The partition's shift hold repair takes a second and a third pass with ``scan_clk`` on its ``scan_clk`` pin moved early and then late by the tolerance plus that derate allowance, as source latency in the repair session only, so that only the paths between the two trees gain the margin. The routed top is judged by flat timing, not by the tree stage's estimate.
-     - ``make check-flat-timing-top`` (shift at SS and FF): fails on run top-16, -36.2 ps at FF inside ``u_chan0``, where after routing the ``scan_clk`` pin sees the clock about 74 ps after the ``fclk`` pin (``runs/top_route_sixth.rst``). On run top-17, with the leaves in the strip, it passes inside ``u_chan0`` and ``u_chan1`` and fails by 4.4 and 2.9 ps inside ``u_chan2`` and ``u_chan3``, whose ``scan_clk`` pins came about 9 ps late at FF; the chains now aim 5 ps early at FF (``runs/top_route_seventh.rst``). On release run release-1, built so, it passes inside every partition, at least +8.9 ps at FF (``runs/release.rst``); closed On release run release-3 pass 4 it fails again inside ``u_chan0``, -4.1 ps at SS and -15.8 ps at FF, its ``scan_clk`` pin 14.6 ps after its ``fclk`` pin at FF on routed wires (run checks-4, ``runs/release_1_1.rst``). On release run release-4 the ECO's scan balance takes that pin from 11.4 to 1.6 ps after the fclk pin at FF, and the check fails inside ``u_chan0`` by 0.7 ps at FF (run checks-5, ``runs/release_4.rst``). On release run release-5 the four ``scan_clk`` nets into the partitions take a wide rule, and it passes inside every partition, at least +2.2 ps at FF (run checks-6, ``runs/release_5.rst``); closed
+     - ``make check-flat-timing-top`` (shift at SS and FF): fails on run top-16, -36.2 ps at FF inside ``u_chan0``, where after routing the ``scan_clk`` pin sees the clock about 74 ps after the ``fclk`` pin (``runs/top_route_sixth.rst``). On run top-17, with the leaves in the strip, it passes inside ``u_chan0`` and ``u_chan1`` and fails by 4.4 and 2.9 ps inside ``u_chan2`` and ``u_chan3``, whose ``scan_clk`` pins came about 9 ps late at FF; the chains now aim 5 ps early at FF (``runs/top_route_seventh.rst``). On release run release-1, built so, it passes inside every partition, at least +8.9 ps at FF (``runs/release.rst``); closed On release run release-3 pass 4 it fails again inside ``u_chan0``, -4.1 ps at SS and -15.8 ps at FF, its ``scan_clk`` pin 14.6 ps after its ``fclk`` pin at FF on routed wires (run checks-4, ``runs/release_1_1.rst``). On release run release-4 the ECO's scan balance takes that pin from 11.4 to 1.6 ps after the fclk pin at FF, and the check fails inside ``u_chan0`` by 0.7 ps at FF (run checks-5, ``runs/release_4.rst``). On release run release-5 the four ``scan_clk`` nets into the partitions take a wide rule, and it passes inside every partition, at least +2.2 ps at FF (run checks-6, ``runs/release_5.rst``). On release run release-6, whose rule keeps the minimum width (release-5's broke M5.W.3), it passes at FF (at least +6.2 ps) but fails inside ``u_chan2`` at SS on its loss, 15.1 ps against the margin of 15 ps at a flat slack of +23.3 ps (run checks-7, ``runs/release_6.rst``); open
    * - S3
      - medium
      - Counting only the PHY outputs' shift budgets from the ``scan_clk`` port left ``scan_out``, which the tester samples at the die's edge as well, and the inputs at the registers' mean arrival without a reason.
@@ -181,11 +181,11 @@ before).
      - medium
      - The gap is checked only at the tree stage, and later repair or legalization could change the branch.
      - Later repair adds no buffer on a clock net, though the ECO may swap the threshold voltage of a clock buffer ahead of a failing register. The flat timing check judges the routed top. On top-17 routing moved the gaps by -18 to +2.4 ps.
-     - ``make check-flat-timing-top``: on release-3 pass 4 routing moved the gaps by -15 to +12 ps, and the check fails inside ``u_chan0`` (run checks-4, ``runs/release_1_1.rst``). On release-4 the ECO measures the gaps in a shift session on extracted wires and swaps the chains' flavours (routing had moved them by -31 to +9 ps against the tree stage); ``u_chan0`` keeps 1.6 ps after its fclk pin with nothing left to swap, and the check fails there by 0.7 ps (run checks-5). On release-5, with the wide rule on the leaves' wires, ``u_chan0``'s pin reads 27.1 ps ahead of its fclk pin at FF before the balance, and the check passes (run checks-6); closed
+     - ``make check-flat-timing-top``: on release-3 pass 4 routing moved the gaps by -15 to +12 ps, and the check fails inside ``u_chan0`` (run checks-4, ``runs/release_1_1.rst``). On release-4 the ECO measures the gaps in a shift session on extracted wires and swaps the chains' flavours (routing had moved them by -31 to +9 ps against the tree stage); ``u_chan0`` keeps 1.6 ps after its fclk pin with nothing left to swap, and the check fails there by 0.7 ps (run checks-5). On release-5, with the wide rule on the leaves' wires, ``u_chan0``'s pin reads 27.1 ps ahead of its fclk pin at FF before the balance, and the check passes (run checks-6). On release-6 the balance leaves ``u_chan2``'s pin 45.4 ps ahead of its fclk pin at SS, past its bound of 45 ps, and the check fails inside ``u_chan2`` at SS on its loss (run checks-7); open
    * - S14
      - low
      - The plan gave no layer or slew for the leaf's 97 um wire, where the old branch had a repeater every 35 um.
-     - Sign-off judges the slew. On run top-17 each leaf's wire ran 99 um on M3, and no pin broke the slew limit. On release-4 that wire gave ``u_chan0``'s pin 48.7 ps of delay and a 163 ps slew at FF and cost flat shift hold inside it; from ``514864d`` the route stage gives the four wires twice the width and spacing (20.7 to 9.4 fF, ``runs/release_5.rst``).
+     - Sign-off judges the slew. On run top-17 each leaf's wire ran 99 um on M3, and no pin broke the slew limit. On release-4 that wire gave ``u_chan0``'s pin 48.7 ps of delay and a 163 ps slew at FF and cost flat shift hold inside it; the route stage gives the four wires twice the spacing at the minimum width (``scan_clk_spaced``). Release-5's rule of twice the width broke M5.W.3, which M4 to M7 share (``runs/release_6.rst``).
      - sign-off's electrical and clocks checks; ``make check-flat-timing-top``
    * - S15
      - note

@@ -1,12 +1,11 @@
 Bosten-WFM 1.1 release notes
 ============================
 
-**Release 1.1 is not released.** These notes describe its candidate: the
-partition of release run release-4 and the top of release run release-5. Both
-levels sign off, pass ``signoff run --release`` and every project check, but
-the partition's hand-off read-back fails 3 of 20 sessions (section What is
-open). Release 1.0 (``8bc2ce7``) stays the release of record and stays
-buildable from that commit.
+**Release 1.1 is not released.** These notes describe its candidate, both
+levels of release run release-6. Both levels sign off, but two project
+checks fail at the top and the partition's hand-off read-back failed 3 of 20
+sessions on release-4 (section What is open). Release 1.0 (``8bc2ce7``) stays
+the release of record and stays buildable from that commit.
 
 Bosten-WFM 1.1 is the write-fence merger for one die-to-die port of the
 compute die, in ASAP7 at a 1.06 GHz ``fclk``: the top level ``bosten_wfm`` over
@@ -20,15 +19,12 @@ accident.
 Release commit
 --------------
 
-In the candidate the partition's layout ran on the content of ``4142466``,
-the top's tree on that of ``8cad5a7``, its routing on that of ``514864d`` and
-its ECO on that of ``7e85103``. Release run release-4 built both levels from
-an empty build folder on a new machine, and release run release-5 routed the
-top again from release-4's tree; every stage is keyed on the content of its
-inputs (*Release run of 1.1 (release-4)* and *Release run of 1.1
-(release-5)* in the run records). ``5556643`` changes only a comment of the
-routing hook, so a build from it routes the top again. Release run release-3
-(*Release run of 1.1 (release-3)*) was the earlier candidate, on 1.0's RTL.
+Release run release-6 built both levels from an empty build folder on a new
+machine, with the flow of ``890b87a`` and the top's final stage of
+``7ed3f57``; every stage is keyed on the content of its inputs (*Release run
+of 1.1 (release-6)* in the run records). Release runs release-4 and release-5
+were the earlier candidates. Their layouts break rules of the kit that
+sign-off did not show (section What changed).
 
 What changed since 1.0, and why
 -------------------------------
@@ -81,11 +77,25 @@ What changed since 1.0, and why
   shift misses go to slower flavours, and a miss that no data cell can close
   goes to the capture register's clock buffers, each swap judged in a shift
   session and in the full mode.
-* **Wide wires for the scan clock into the partitions.** Each partition's
+* **Spaced wires for the scan clock into the partitions.** Each partition's
   ``scan_clk`` pin lies about 100 um from its leaf buffer. On M3 that wire
   made ``u_chan0``'s pin late at FF, and flat shift hold inside it missed by
-  0.7 ps. The route stage now gives those four nets twice the width and
-  spacing.
+  0.7 ps. The route stage now gives those four nets twice the spacing at the
+  minimum width. Release-5 drew them at twice the width, which M4 to M7
+  forbid (W.3).
+* **Supply via pads on M3 drawn 40 nm high.** The stacks from the M2 rails
+  to the M5 straps left M3 pads whose ends are short edges, 21 nm from the
+  signal wire on the next track, under the 25 nm of M3.S.2.
+* **Block pins on the drawing layers.** The top's GDS draws every pin of
+  the top and of the partition copies on its drawing layer too, because the
+  wires on both sides of a partition pin stop inside it, 2 nm apart on M3.
+* **Layout rules over the whole die.** ``make layout-checks`` measures wire
+  widths (W.3 and the M2 and M3 width tables) and the M2 and M3 gaps at
+  short edges (S.2 to S.5) over each level's final GDS, since sign-off's drc
+  samples the top's windows and its deck drops those gap markers.
+* **Bench.** ``reset_cold`` checks the PHY outputs during each cold reset and
+  that no channel changes rate after it, which catches a synchronizer whose
+  output flop keeps its value in reset.
 * **Repair without gate cloning at the top**, and setup repair after the
   shift session by sizing alone, since cloning copied kept port cells.
 * **Bench and interface (after 1.0, unchanged here).** The partition takes up
@@ -107,63 +117,71 @@ What is signed off
      - ``wfm_channel``
      - ``bosten_wfm``
    * - Release run
-     - release-4
-     - release-5
+     - release-6
+     - release-6
    * - Sign-off
      - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 29 checks
    * - ``signoff run --release``
-     - SIGNOFF PASS, 29 checks (checkout of ``0eb909f``)
-     - SIGNOFF PASS, 30 checks (checkout of ``5556643``)
-   * - Hand-off read-back, sessions within the bounds
-     - 17 of 20
-     - 20 of 20
+     - not run on release-6
+     - not run on release-6
+   * - Project checks (``make checks``)
+     - pass
+     - two fail (section What is open)
    * - Setup at SS with 5% OCV, worst
-     - +32.5 ps
-     - +10.3 ps
+     - +30.2 ps
+     - +17.1 ps
    * - Hold at FF, worst
-     - +12.6 ps
-     - +3.6 ps
+     - +12.4 ps
+     - +1.9 ps
    * - Flat shift hold inside the partitions at FF, worst
      -
-     - +2.2 ps (``u_chan1``)
+     - +6.2 ps (``u_chan2``)
    * - Worst signal slew (limit 320 ps)
-     - 283.3 ps
-     - 301.3 ps at SS
+     - 280.3 ps
+     - 286.8 ps at SS
    * - fclk skew across the hierarchy at SS (target 100 ps)
      -
-     - 93.1 ps
+     - 84.8 ps
    * - Placed cells, cell area
      - 11,758, 1,636.1 um2
-     - 30,966, 4,615.4 um2
+     - 30,840, 4,605.3 um2
    * - Static IR drop, VDD / VSS (estimates)
      - 0.73% / 0.67%
      - 1.13% / 1.35%
    * - Idle against full load, full / half rate (estimates)
      -
-     - 2.07% / 2.21%
+     - 2.07% / 2.22%
 
-Against 1.0: the top's setup margin fell from +11.5 to +10.3 ps (the routed
-top read -67.1 ps before the ECO) and its hold margin from +3.7 to +3.6 ps;
-fclk skew across the hierarchy is 93.1 ps against 88.7 ps; the partition's
-worst slew is 283.3 ps against 281.5 ps and the top's 301.3 ps against
-319.7 ps.
+Against 1.0: the top's setup margin rose from +11.5 to +17.1 ps (the routed
+top read -34.8 ps before the ECO) and its hold margin fell from +3.7 to
++1.9 ps; fclk skew across the hierarchy is 84.8 ps against 88.7 ps; the
+partition's worst slew is 280.3 ps against 281.5 ps and the top's 286.8 ps
+against 319.7 ps.
 
 What is open
 ------------
 
-* The partition's hand-off read-back fails 3 of 20 sessions: input hold by
-  its SS views reads up to 10.18 ps optimistic on ``reg_wdata[2]``,
-  ``reg_sel`` and ``in_marker_epoch[1]``, against a bound of 10 ps.
+* Two project checks fail on release-6's top. Flat shift hold inside
+  ``u_chan2`` at SS loses 15.1 ps against the partition alone, over its
+  15 ps margin (flat slack +23.3 ps), and the fclk free branch stands 26.9 ps
+  ahead of the gated branches' mean at SS against a 20 ps target.
+* The partition's hand-off read-back failed 3 of 20 sessions on release-4:
+  input hold by its SS views read up to 10.18 ps optimistic on
+  ``reg_wdata[2]``, ``reg_sel`` and ``in_marker_epoch[1]``, against a bound
+  of 10 ps.
+* ``signoff run --release`` has not been run on release-6.
+* Sign-off's drc samples 76 of the top's 380 windows, and its deck drops the
+  M1 to M3 gap markers at short edges; ``make layout-checks`` stands in for
+  those rules and the width rules only.
 * Mutants: the top bench catches 26 of 30 and 19 of 20 of the partition's.
   Survivors 7, 9, 17 and 24 (17 and 24 caught by the partition bench) and 109
   in the control draw have no test at the top's ports.
 * Slew margin. The plan aims the repairs 90 ps (the top's route stage) and
-  77 ps (the partition) under the limit; the runs keep 18.7 ps at the top and
-  36.7 ps at the partition.
-* Flat shift hold inside ``u_chan1`` is +2.2 ps at FF, and the ECO's scan
-  balance leaves ``u_chan1``'s and ``u_chan3``'s ``scan_clk`` pins 4.1 and
-  6.8 ps beyond its SS bound (flat timing inside both passes).
+  77 ps (the partition) under the limit; release-6 keeps 33.2 ps at the top
+  and 39.7 ps at the partition.
+* The ECO's scan balance leaves ``u_chan2``'s ``scan_clk`` pin 0.4 ps beyond
+  its SS bound, and the top holds at +1.9 ps at FF.
 * Output hold by the views stays optimistic at the top's outputs (up to
   107.8 ps on ``wr_ready`` at SS): time hold behind the outputs with
   the netlist and SPEF (*Bosten-WFM integration notes*, section Hand-off

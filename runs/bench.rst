@@ -858,3 +858,42 @@ supports was found for 24, 17 or 109:
   the ``fclk`` gate to the pool, the epochs and the releases, not to a
   channel's link side, whose own gates keep it running.
 
+
+Synchronizer output flops in a cold reset
+-----------------------------------------
+
+Every synchronizer (``wfm_sync``) resets both of its flops. With the output
+flop's reset taken out (line 17 of ``rtl/lib/wfm_sync.sv`` emptied), the output
+holds its old value for as long as its reset is asserted, and the top bench
+passed every run. The change shows at the top's ports through the rate mux of
+each channel at half rate, whose synchronizers a cold reset resets
+(``u_sync_target_hi``, ``u_sync_target_lo``, ``u_sync_sel_hi`` and
+``u_sync_rate`` in ``wfm_lclk_mux``). ``u_sync_target_hi`` keeps its stale 1,
+no clock is selected through the reset, and ``phy<c>_tx_half`` stays high,
+where *Bosten-WFM interface* gives every output but ``phy<c>_tx_data`` its
+reset value from 8 ``lclk_lo`` cycles after a cold reset begins. After the
+reset ``u_sync_rate`` still asks for half rate, so the channel switches to
+half and back to full with ``CHRATE`` at 0, three changes of
+``phy<c>_tx_half``.
+
+``reset_cold`` now checks, 8 ``lclk_lo`` cycles into each of its two cold
+resets, that every channel's ``phy_tx_valid`` and ``phy_tx_half`` are low, and
+that no channel changes ``phy_tx_half`` after the mid-traffic reset, in which
+channels 1 and 3 run at half rate. On the RTL both checks pass and the other
+eleven runs are unchanged (``signoff run signoff/bosten_wfm.toml --only
+design,bench``, 24 of 24 items). With the change built into a scratch copy,
+``reset_cold`` fails (run bench-sync)::
+
+  [993.023 ns] ERROR: channel 1: phy_tx_valid 0, phy_tx_half 1 8 lclk_lo cycles into a cold reset (expected 0 0)
+  [993.023 ns] ERROR: channel 3: phy_tx_valid 0, phy_tx_half 1 8 lclk_lo cycles into a cold reset (expected 0 0)
+  [1432.081 ns] ERROR: channel 1: phy_tx_half changed 3 times after the cold reset, with no rate write
+  [1432.081 ns] ERROR: channel 3: phy_tx_half changed 3 times after the cold reset, with no rate write
+
+No scenario was built for the fclk-side synchronizers (``wfm_chan_regs``,
+``u_sync_xreset_ack``, and ``u_sync_lclk_rst`` at the top), so what the change
+does through them alone is not known. The change also moves the first SYNC
+after power-up, which no check reads, since the bench judges no output before
+reset has acted. The interface exempts only ``phy<c>_tx_data`` from having
+a reset value, but ``ack_units`` (valid only with ``ack_valid``) has no reset
+in ``wfm_retire`` either, and the interface names no value for it. The new
+check does not read it, and neither document nor RTL was changed for it.

@@ -8,32 +8,31 @@ built in ASAP7 with OpenROAD-flow-scripts at a 1.06 GHz fabric clock: a top
 level (`bosten_wfm`) over four copies of a hardened channel partition
 (`wfm_channel`), in three modes (`full`, `half`, `shift`).
 
-![routed top, release run release-5](runs/img/bosten_wfm_routed_small.png)
+![routed top, release run release-6](runs/img/bosten_wfm_routed_small.png)
 
 **Status: signed off at `8bc2ce7` (release 1.0). Release 1.1 is not
-released yet.** Release run release-4 (*Release run of 1.1 (release-4)* in
-`runs/`) built both levels from an empty build folder with the mended channel
-resets (a SYNC after every reset; no asynchronous term in the sleep decision):
-the partition's layout at `4142466`, the top's tree at `8cad5a7` and its ECO
-at `7e85103`. Release run release-5 (*Release run of 1.1 (release-5)*) routed
-that top again at `514864d`, with a wide rule on the `scan_clk` nets into the
-partitions, and ran the same ECO. The partition (release-4) and the top
-(release-5) give SIGNOFF PASS (28 and 29 checks), and `make checks` passes
-every check on them (run checks-6; flat shift hold inside `u_chan0` +6.2 ps at
-FF, release-4: -0.7 ps). `signoff run --release` passes on both (run
-release-chan-7 from `0eb909f`, release-top-4 from `5556643`), with the bench
-of `0eb909f`, which kills mutant 10. One item
-stands in `signoff/pending`: the partition's hand-off read-back fails 3 of 20
-sessions by at most 0.18 ps over its bound. Release-5 reused release-4's
-build folder for the partition and the top's tree, so no clean-checkout
-`make signoff` of the current commit has been run yet. The figures below are
-release 1.0's (release-1) unless a row names release-4 or release-5.
+released yet.** Release run release-6 (*Release run of 1.1 (release-6)* in
+`runs/`) built both levels from an empty build folder on a new machine, with
+the flow of `890b87a` and the top's final stage of `7ed3f57`. It mends three
+layout faults of release-4 and release-5 that neither sign-off nor any project
+check showed: the `scan_clk` rule's wires at twice the minimum width on M4 to
+M7 (M5.W.3), 21 nm gaps between the supply via pads and the next M3 track
+(M3.S.2), and 2 nm gaps on the M3 drawing layer at each partition pin. Both
+levels give SIGNOFF PASS (28 and 29 checks), and `make checks` passes every
+check but two at the top: flat shift hold inside `u_chan2` loses 15.1 ps
+against its 15 ps margin at SS (flat slack +23.3 ps), and the fclk free
+branch stands 26.9 ps ahead of the gated branches at SS (target 20 ps). Both
+stand in `signoff/pending` with the partition's hand-off row. The new
+whole-die layout rules check (`make layout-checks`) finds no marker on either
+level. `signoff run --release` has not been run on release-6. The figures
+below are release 1.0's (release-1) unless a row names a later run.
 
 ## Targets and measured results
 
 Layout figures come from release run release-1, the clean-checkout
 `make signoff` of `8bc2ce7` (`runs/release.rst`), unless a row names release-4
-(`runs/release_4.rst`). Bench figures come from the function runs on the RTL
+(`runs/release_4.rst`), release-5 (`runs/release_5.rst`) or release-6
+(`runs/release_6.rst`). Bench figures come from the function runs on the RTL
 (`runs/bench.rst`; release-4's RTL gives the same throughput, latency and
 release figures). Power and IR figures rest on the fakeregfiles'
 typical-only models and are estimates.
@@ -45,25 +44,25 @@ typical-only models and are estimates.
 | Write latency at full rate | at most 16.49 ns | 12.32 ns | bench `+test=latency` |
 | Write latency at half rate | at most 24.49 ns | 19.5 ns | bench `+test=latency` |
 | Rate switch under traffic: no lost, reordered or duplicated flit, resume within 64 lclk | pass | passes | bench `+test=rate_switch` |
-| Setup at SS with 5% OCV, every mode | slack at least 0 | partition +25.3 ps; top +11.5 ps; release-4: partition +32.5 ps, top +2.7 ps; release-5: top +10.3 ps | release-1, release-4, release-5 |
-| Hold at every corner and mode | slack at least 0 | partition +8.6 ps; top +3.7 ps (FF); flat shift hold inside the partitions at least +8.9 ps (FF); release-4: partition +12.6 ps, top +4.0 ps (FF), flat shift hold inside `u_chan0` -0.7 ps at FF (fails `make checks`); release-5: top +3.6 ps (FF), flat shift hold inside the partitions at least +2.2 ps at FF (`u_chan1`; `u_chan0` +6.2 ps) | release-1, release-4, release-5 |
-| Slew on signal pins | at most 320 ps | partition 281.5 ps; top 319.7 ps at SS, and 60 partition input pins up to 432.1 ps that the views of release-1 left unchecked; release-4: partition 283.3 ps, top 302.1 ps at SS (`u_chan0/scan_in[0]`); release-5: top 301.3 ps at SS (the same pin) | release-1, release-4, release-5 |
+| Setup at SS with 5% OCV, every mode | slack at least 0 | partition +25.3 ps; top +11.5 ps; release-4: partition +32.5 ps, top +2.7 ps; release-5: top +10.3 ps; release-6: partition +30.2 ps, top +17.1 ps | release-1, release-4, release-5, release-6 |
+| Hold at every corner and mode | slack at least 0 | partition +8.6 ps; top +3.7 ps (FF); flat shift hold inside the partitions at least +8.9 ps (FF); release-4: partition +12.6 ps, top +4.0 ps (FF), flat shift hold inside `u_chan0` -0.7 ps at FF (fails `make checks`); release-5: top +3.6 ps (FF), flat shift hold inside the partitions at least +2.2 ps at FF (`u_chan1`; `u_chan0` +6.2 ps); release-6: partition +12.4 ps, top +1.9 ps (FF), flat shift hold inside the partitions at least +6.2 ps at FF (`u_chan2`), whose loss against the partition alone at SS is 15.1 ps against a 15 ps margin (fails `make checks`) | release-1, release-4, release-5, release-6 |
+| Slew on signal pins | at most 320 ps | partition 281.5 ps; top 319.7 ps at SS, and 60 partition input pins up to 432.1 ps that the views of release-1 left unchecked; release-4: partition 283.3 ps, top 302.1 ps at SS (`u_chan0/scan_in[0]`); release-5: top 301.3 ps at SS (the same pin); release-6: partition 280.3 ps, top 286.8 ps at SS (`u_chan0/in_data[211]`) | release-1, release-4, release-5, release-6 |
 | Clock slew at TT | at most 60 ps | top 34.4 ps | release-1 |
-| SLVT share | at most 32% | partition 21.7%, top 14.6%, whole design 18.9%; release-4: partition 21.1%, top 14.8%, whole design 18.6%; release-5: top 14.7%, whole design 18.5% | release-1, release-4, release-5 |
+| SLVT share | at most 32% | partition 21.7%, top 14.6%, whole design 18.9%; release-4: partition 21.1%, top 14.8%, whole design 18.6%; release-5: top 14.7%, whole design 18.5%; release-6: partition 21.1%, top 14.7% | release-1, release-4, release-5, release-6 |
 | Utilization at RTL freeze | 54% | partition 54.9%, top 51.6% | release-1 (`make check-utilization`) |
 | Channels between partitions | at most 12 um | 3.078 um | floorplan, `runs/rtl_freeze.rst` |
 | Die area | top at most 35,500 um2, partition at most 5,400 um2 | 35,488 um2 and 5,393.7 um2 | release-1 |
 | Skew per clock in a partition | 80 ps | fclk 53.7 ps, lclk 59.1 ps at SS; release-4: fclk 56.9 ps, lclk 51.7 ps at SS | release-1, release-4 |
-| fclk skew across the hierarchy | 100 ps | 88.7 ps at SS, 59.9 ps at FF; release-4: 93.9 ps at SS, 75.0 ps at FF; release-5: 93.1 ps at SS, 74.4 ps at FF | release-1, release-4, release-5 |
+| fclk skew across the hierarchy | 100 ps | 88.7 ps at SS, 59.9 ps at FF; release-4: 93.9 ps at SS, 75.0 ps at FF; release-5: 93.1 ps at SS, 74.4 ps at FF; release-6: 84.8 ps at SS, 58.4 ps at FF, with the free branch 26.9 ps ahead of the gated mean at SS (target 20 ps, fails `make checks`) | release-1, release-4, release-5, release-6 |
 | Insertion, lclk through the mux | 420 ps | 384.6 ps at SS (half); release-4: 367.5 ps at SS | release-1, release-4 |
-| Insertion, fclk at any sink | 600 ps | 536.6 ps at SS, 315.5 ps at FF; release-4: 546.8 ps at SS, 323.4 ps at FF; release-5: 549.2 ps at SS, 324.8 ps at FF | release-1, release-4, release-5 |
-| Idle standard-cell power against full load | at most 15% | whole design 2.04% (full), 2.18% (half); release-4 and release-5: 2.07% and 2.21%; estimates | release-1, release-4, release-5, *Bosten-WFM idle power* |
-| Gray pointer bit-to-bit skew | 400 ps | at most 126.2 ps at SS; release-4: at most 112.3 ps | release-1, release-4 |
-| Static IR drop | 3% (1.0% partition, 2.0% top) | top 1.13% VDD, 1.35% VSS; partition 0.73% VDD, 0.67% VSS; sums 1.85% and 2.02%; release-4 the same to the hundredth but a VDD sum of 1.86%; estimates | release-1, release-4 |
+| Insertion, fclk at any sink | 600 ps | 536.6 ps at SS, 315.5 ps at FF; release-4: 546.8 ps at SS, 323.4 ps at FF; release-5: 549.2 ps at SS, 324.8 ps at FF; release-6: 525.1 ps at SS, 306.5 ps at FF | release-1, release-4, release-5, release-6 |
+| Idle standard-cell power against full load | at most 15% | whole design 2.04% (full), 2.18% (half); release-4 and release-5: 2.07% and 2.21%; release-6: 2.07% and 2.22%; estimates | release-1, release-4, release-5, release-6, *Bosten-WFM idle power* |
+| Gray pointer bit-to-bit skew | 400 ps | at most 126.2 ps at SS; release-4: at most 112.3 ps; release-6: at most 112.4 ps | release-1, release-4, release-6 |
+| Static IR drop | 3% (1.0% partition, 2.0% top) | top 1.13% VDD, 1.35% VSS; partition 0.73% VDD, 0.67% VSS; sums 1.85% and 2.02%; release-4 and release-6 the same to the hundredth but a VDD sum of 1.86%; estimates | release-1, release-4, release-6 |
 | Coverage, lines and branches | 90% | top 99.9% / 99.4%, partition 99.7% / 99.4% | `runs/bench.rst` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 20, partition 27 / 20 (26 / 20 by the top bench alone); release-4's RTL with the bench of `0eb909f`: top 30 / 20, partition 26 / 19 by the design's own bench, which binds at `signoff run --release` | signoff-head-1, `runs/bench.rst`, release-chan-7, release-top-3 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 30 / 20, partition 27 / 20 (26 / 20 by the top bench alone); release-4's RTL with the bench of `0eb909f`: top 30 / 20, partition 26 / 19 by the design's own bench, which binds at `signoff run --release`; bench of `7a78aab`: top 30 / 20, partition 28 / 19 (26 / 19 by the top bench) | signoff-head-1, `runs/bench.rst`, release-chan-7, release-top-3, function-7a78aab |
 | Cells | about 21,000 a partition, 17,000 top | 8,015 and 22,970 at synthesis (EPOCHS = 8) | release-1 |
-| Placed cells | about 101,000 in all; about 54,400 synthesized cells once the plan measured them (*Bosten-WFM plan*, Measured counts) | 11,697 a partition and 30,671 at the top, 77,459 in all; release-4: 11,758 a partition and 30,981 at the top, 78,013 in all; release-5: 30,966 at the top, 77,998 in all | release-1, release-4, release-5 |
+| Placed cells | about 101,000 in all; about 54,400 synthesized cells once the plan measured them (*Bosten-WFM plan*, Measured counts) | 11,697 a partition and 30,671 at the top, 77,459 in all; release-4: 11,758 a partition and 30,981 at the top, 78,013 in all; release-5: 30,966 at the top, 77,998 in all; release-6: 11,758 a partition and 30,840 at the top, 77,872 in all | release-1, release-4, release-5, release-6 |
 | Data port cells | one cell beside each data port's pin | partition: 677 ports, at most 4.24 um; top: 1,710 ports, at most 2.44 um (final databases) | release-4 |
 
 Rate switch figures for each channel and direction, and what the bench leaves
@@ -102,14 +101,32 @@ Closed:
   in `make checks` (both final databases). The check fails on release-1's
   layouts (966 faults in the partition, 2,039 at the top) and passes on
   release-2's, release-3's (pass 4 at the top) and release-4's final databases.
-- Release run release-5: the top routed again with a wide rule on the
-  four `scan_clk` nets into the partitions (`514864d`), its ECO, sign-off
-  (SIGNOFF PASS, 29 checks, setup +10.3 ps, hold +3.6 ps) and `make checks`,
-  which passes every check (run checks-6; flat shift hold inside `u_chan0`
-  +6.2 ps at FF). The top's 20 hand-off read-back sessions pass (handoff-11),
-  and `signoff run --release` passes on it (release-top-4, 30 checks).
-  `runs/signoff.csv`, the top's report excerpts and routed pictures come
-  from it; the partition's come from release-4.
+- Release run release-6: both levels from an empty build folder with the
+  `scan_clk` rule at the minimum width and twice the spacing (`4156ef2`),
+  the supply via pads on M3 drawn 40 nm high (`890b87a`) and every block pin
+  drawn on its drawing layer in the top's GDS (`7ed3f57`). SIGNOFF PASS on
+  the partition (28 checks, setup +30.2 ps, hold +12.4 ps) and the top (29
+  checks, setup +17.1 ps, hold +1.9 ps). `make checks` passes every check but
+  the two named under Open. `runs/signoff.csv`, the report excerpts and the
+  pictures come from it.
+- Layout rules over the whole die (`make layout-checks`, in `make checks`):
+  wire widths on M4 to M7 against W.3, M2 and M3 widths against the width
+  table, and gaps at short edges on M2 and M3 (S.2 to S.5), read from each
+  level's final GDS on the drawing layers. It stands in for what the
+  sign-off's drc leaves out (`signoff/pending`, `drc_short_edge_gaps`). It
+  finds 553 M3.S.2 gaps on release-4's partition, rebuilt here, and 1,016
+  M3 gaps of 2 nm on release-6's top before its pins were drawn, and none on
+  release-6. `check-layout-rules-fault`, also in CI, fails on a broken sample
+  with a fault for each of its twelve rules and passes on a clean one.
+- The top bench's `reset_cold` checks the PHY outputs 8 `lclk_lo` cycles
+  into each cold reset and that no channel changes rate after it (`7a78aab`).
+  A synchronizer whose output flop keeps its value in reset now fails it
+  (*Testbench on the RTL*, section Synchronizer output flops in a cold
+  reset). With it the top bench catches 30 of 30 and 20 of 20 of the top's
+  mutants (run function-7a78aab).
+- Release run release-5: the top routed again with a wide rule on the four
+  `scan_clk` nets into the partitions, SIGNOFF PASS and every check of
+  `make checks`. Its `scan_clk` wires broke M5.W.3, which neither showed.
 - Release run release-4 (release 1.1): SIGNOFF PASS on both levels
   (`wfm_channel` 28 checks, `bosten_wfm` 29), `signoff run --release` on
   the top (30 checks, checkout of `54b688e`), and every project check of `make checks` but the one below:
@@ -139,32 +156,45 @@ Closed:
 
 Open:
 - Release 1.1 is not released (`signoff/pending`, *Release run of 1.1
-  (release-4)*, *Release run of 1.1 (release-5)*):
-  - The partition's hand-off read-back fails 3 of 20 sessions: input hold by
-    the SS views up to 10.18 ps optimistic against the +10 ps bound
-    (`reg_wdata[2]`, `reg_sel`, `in_marker_epoch[1]`). Release-3's partition
-    passed all 20. On the same ports setup by the view reads 7.3 to 7.7 ps
-    pessimistic, so the view sees the capturing registers' clock about 9 ps
-    early, because the views are written with an ideal clock port while the
-    read-back drives `fclk` through the constraints' BUFx2 (about 50 ps of
-    slew at SS). Views written at that slew (trial handoff-12) pass every
-    input hold session but push the partition's shift setup to -27.88 ps
-    against the -25 ps bound and two top scan inputs to +10.15 ps, so they
-    were not kept.
-- Top slew margin. Release-5's top passes at 301.3 ps at SS
-  (`u_chan0/scan_in[0]`), 18.7 ps under the limit; the plan's margins (90 ps
+  (release-6)*):
+  - `make checks` on release-6 fails two items at the top. Flat shift hold
+    inside `u_chan2` at SS loses 15.1 ps against the partition alone, over
+    its 15 ps margin, at a flat slack of +23.3 ps. The ECO's scan balance
+    left that partition's `scan_clk` pin 45.4 ps ahead of its fclk pin at SS
+    (its own bound is 45 ps); the path was not traced further. The fclk free branch's sinks average 470.2 ps at SS against
+    497.1 ps for the gated sinks, 26.9 ps apart against a 20 ps target; the
+    ECO's clock balance moves the gated branches only.
+  - The partition's hand-off read-back failed 3 of 20 sessions on release-4:
+    input hold by the SS views up to 10.18 ps optimistic against the +10 ps
+    bound (`reg_wdata[2]`, `reg_sel`, `in_marker_epoch[1]`). On the same
+    ports setup by the view reads 7.3 to 7.7 ps pessimistic, so the view sees
+    the capturing registers' clock about 9 ps early, because the views are
+    written with an ideal clock port while the read-back drives `fclk`
+    through the constraints' BUFx2 (about 50 ps of slew at SS). Views written
+    at that slew (trial handoff-12) pass every input hold session but push
+    the partition's shift setup to -27.88 ps against the -25 ps bound and two
+    top scan inputs to +10.15 ps, so they were not kept.
+  - `signoff run --release` has not been run on release-6.
+- The sign-off's drc runs the flow's deck on 76 of the top's 380 windows,
+  and the deck drops its M1 to M3 tip markers wherever the facing polygon
+  also has a long edge (`signoff/pending`, `drc_short_edge_gaps`, a limit of
+  the command). `make layout-checks` covers the width rules and those gaps
+  over the whole die; every other rule stays sampled at the top.
+- Top slew margin. Release-6's top passes at 286.8 ps at SS
+  (`u_chan0/in_data[211]`), 33.2 ps under the limit; the plan's margins (90 ps
   at the route stage's repair, 20 ps at the ECO) are not reached on that pin.
   Release-3's passes 1 to 3 failed on slew (343.8, 398.1 and 368.6 ps);
   *Release run of 1.1 (release-3)* gives each cause.
-- Top timing margins. Release-5's top holds at +3.6 ps at FF and sets up at
-  +10.3 ps at SS (release-4: +4.0 and +2.7 ps; release-1: +3.7 and +11.5 ps);
-  the routed top read -67.1 ps of setup before the ECO (release-4: -75.9 ps),
-  which closes both to zero and a little beyond. Flat shift hold inside
-  `u_chan1` is +2.2 ps at FF, 11.4 ps under the partition alone.
+- Top timing margins. Release-6's top holds at +1.9 ps at FF and sets up at
+  +17.1 ps at SS (release-5: +3.6 and +10.3 ps; release-1: +3.7 and +11.5
+  ps); the routed top read -34.8 ps of setup and -6.8 ps of hold before the
+  ECO, which closes both to zero and a little beyond. Flat shift hold inside
+  `u_chan2` is +6.2 ps at FF.
 - The ECO's clock balance keeps fewer `scan_clk` swaps than the SS bound
   needs when it estimates them from a trial in proportion: on release-5
-  `u_chan1` and `u_chan3` stay 4.1 and 6.8 ps beyond the bound at SS (flat
-  timing inside both passes).
+  `u_chan1` and `u_chan3` stayed 4.1 and 6.8 ps beyond the bound at SS, on
+  release-6 `u_chan2` 0.4 ps, where flat shift hold then misses its loss
+  margin (above).
 - The ECO's detailed route on a routed top (a delay cell or slew repeater)
   did not settle on release-2 and was stopped on release-3's ECO trial. The
   flow now avoids it (shift hold by flavour and clock-buffer swaps, slew
@@ -246,7 +276,7 @@ The project needs these tools, all installed on the build machine:
 | `make top-final` | the top from RTL to GDS on the partition's views (8 threads) |
 | `make top-eco` | the top's ECO on its routed database (threshold-voltage swaps; `top-final` runs it) |
 | `make signoff` | both levels, `signoff` on each, then `make checks` |
-| `make checks` | the project's own checks on the routed levels (`sim-checks`, `sta-checks`) |
+| `make checks` | the project's own checks on the routed levels (`sim-checks`, `sta-checks`, `layout-checks`) |
 | `make model` | the Murphi models (outside CI) |
 | `make handoff` | both levels' hand-off views under `build/handoff` (after `make signoff`) |
 | `make check-handoff` | the views read back against the routed netlists |
