@@ -3,8 +3,8 @@ Bosten-WFM 1.1 release notes
 
 **Release 1.1 is not released.** These notes describe its candidate, both
 levels of release run release-6. Both levels sign off, but two project
-checks fail at the top and the partition's hand-off read-back failed 3 of 20
-sessions on release-4 (section What is open). Release 1.0 (``8bc2ce7``) stays
+checks fail at the top and the partition's hand-off read-back fails 3 of 20
+sessions (section What is open). Release 1.0 (``8bc2ce7``) stays
 the release of record and stays buildable from that commit.
 
 Bosten-WFM 1.1 is the write-fence merger for one die-to-die port of the
@@ -123,11 +123,14 @@ What is signed off
      - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 29 checks
    * - ``signoff run --release``
-     - not run on release-6
-     - not run on release-6
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
    * - Project checks (``make checks``)
      - pass
      - two fail (section What is open)
+   * - Hand-off read-back, sessions within the bounds
+     - 17 of 20
+     - 20 of 20
    * - Setup at SS with 5% OCV, worst
      - +30.2 ps
      - +17.1 ps
@@ -166,11 +169,11 @@ What is open
   ``u_chan2`` at SS loses 15.1 ps against the partition alone, over its
   15 ps margin (flat slack +23.3 ps), and the fclk free branch stands 26.9 ps
   ahead of the gated branches' mean at SS against a 20 ps target.
-* The partition's hand-off read-back failed 3 of 20 sessions on release-4:
-  input hold by its SS views read up to 10.18 ps optimistic on
+* The partition's hand-off read-back fails 3 of 20 sessions on release-6, as
+  on release-4 (the top's 20 pass): input hold by its SS views reads up to
+  10.18 ps optimistic on
   ``reg_wdata[2]``, ``reg_sel`` and ``in_marker_epoch[1]``, against a bound
   of 10 ps.
-* ``signoff run --release`` has not been run on release-6.
 * Sign-off's drc samples 76 of the top's 380 windows, and its deck drops the
   M1 to M3 gap markers at short edges; ``make layout-checks`` stands in for
   those rules and the width rules only.

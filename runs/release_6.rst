@@ -135,8 +135,13 @@ levels alone ("no run of its own has judged this GDS"), because the
 partition's sign-off, run again beside it to record its figures, had emptied
 its folder. Run again after the partition's had passed, the top passed. A
 run with ``--only drc --seed 11``, which the report said covers the first of
-release-5's two M5.W.3 places, passed on the top before its pins were drawn.
-It was not run again after.
+release-5's two M5.W.3 places, passed on the top before its pins were drawn
+(run drc-seed-11) and again after (drc-seed-11b), each on 76 of 380
+windows.
+
+``signoff run --release`` from the working tree of ``042b7ad`` then passed
+on both levels: the partition with 29 checks (run release-chan-8; 26 of 30
+and 19 of 20 mutants by the top bench) and the top with 30 (release-top-5).
 
 Project checks
 --------------
@@ -159,3 +164,14 @@ own bound of 45 ps, which matches the loss inside that copy; the path itself
 was not traced. The ECO's clock balance does not look at the free branch,
 whose sinks it left 26.9 ps ahead of the gated mean. Both stand in
 ``signoff/pending`` and were not worked on here.
+
+Hand-off views
+--------------
+
+``make handoff`` and ``make check-handoff`` on release-6 (run handoff-13):
+the top's 20 read-back sessions pass, and the partition's fail 3 of 20 on
+the same three ports and by the same figures as release-4::
+
+   outside: input hold in_marker_epoch[1] view -96.88 ps, netlist -107.06 ps
+   outside: input hold reg_sel view -114.12 ps, netlist -124.19 ps
+   outside: input hold reg_wdata[2] view -114.82 ps, netlist -125.00 ps

@@ -24,7 +24,8 @@ against its 15 ps margin at SS (flat slack +23.3 ps), and the fclk free
 branch stands 26.9 ps ahead of the gated branches at SS (target 20 ps). Both
 stand in `signoff/pending` with the partition's hand-off row. The new
 whole-die layout rules check (`make layout-checks`) finds no marker on either
-level. `signoff run --release` has not been run on release-6. The figures
+level, and `signoff run --release` passes on both (runs release-chan-8 and
+release-top-5, 29 and 30 checks). The figures
 below are release 1.0's (release-1) unless a row names a later run.
 
 ## Targets and measured results
@@ -106,8 +107,10 @@ Closed:
   the supply via pads on M3 drawn 40 nm high (`890b87a`) and every block pin
   drawn on its drawing layer in the top's GDS (`7ed3f57`). SIGNOFF PASS on
   the partition (28 checks, setup +30.2 ps, hold +12.4 ps) and the top (29
-  checks, setup +17.1 ps, hold +1.9 ps). `make checks` passes every check but
-  the two named under Open. `runs/signoff.csv`, the report excerpts and the
+  checks, setup +17.1 ps, hold +1.9 ps), and `signoff run --release` on both
+  (release-chan-8, release-top-5). `make checks` passes every check but the
+  two named under Open, and the top's 20 hand-off read-back sessions pass
+  (handoff-13). `runs/signoff.csv`, the report excerpts and the
   pictures come from it.
 - Layout rules over the whole die (`make layout-checks`, in `make checks`):
   wire widths on M4 to M7 against W.3, M2 and M3 widths against the width
@@ -164,8 +167,9 @@ Open:
     (its own bound is 45 ps); the path was not traced further. The fclk free branch's sinks average 470.2 ps at SS against
     497.1 ps for the gated sinks, 26.9 ps apart against a 20 ps target; the
     ECO's clock balance moves the gated branches only.
-  - The partition's hand-off read-back failed 3 of 20 sessions on release-4:
-    input hold by the SS views up to 10.18 ps optimistic against the +10 ps
+  - The partition's hand-off read-back fails 3 of 20 sessions, on release-4
+    and again on release-6 (handoff-13; the top's 20 pass): input hold by the
+    SS views up to 10.18 ps optimistic against the +10 ps
     bound (`reg_wdata[2]`, `reg_sel`, `in_marker_epoch[1]`). On the same
     ports setup by the view reads 7.3 to 7.7 ps pessimistic, so the view sees
     the capturing registers' clock about 9 ps early, because the views are
@@ -174,7 +178,6 @@ Open:
     at that slew (trial handoff-12) pass every input hold session but push
     the partition's shift setup to -27.88 ps against the -25 ps bound and two
     top scan inputs to +10.15 ps, so they were not kept.
-  - `signoff run --release` has not been run on release-6.
 - The sign-off's drc runs the flow's deck on 76 of the top's 380 windows,
   and the deck drops its M1 to M3 tip markers wherever the facing polygon
   also has a long edge (`signoff/pending`, `drc_short_edge_gaps`, a limit of
