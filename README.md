@@ -14,10 +14,11 @@ level (`bosten_wfm`) over four copies of a hardened channel partition
 released yet.** Release run release-6 (*Release run of 1.1 (release-6)* in
 `runs/`) built both levels from an empty build folder on a new machine, with
 the flow of `890b87a` and the top's final stage of `7ed3f57`. It mends three
-layout faults of release-4 and release-5 that neither sign-off nor any project
-check showed: the `scan_clk` rule's wires at twice the minimum width on M4 to
-M7 (M5.W.3), 21 nm gaps between the supply via pads and the next M3 track
-(M3.S.2), and 2 nm gaps on the M3 drawing layer at each partition pin. Both
+layout faults that neither sign-off nor any project check showed: release-5's
+`scan_clk` wires at twice the minimum width on M4 to M7 (M5.W.3), 21 nm gaps
+between the supply via pads and the next M3 track (M3.S.2, measured on the
+partition of release-4's flow), and 2 nm gaps on the M3 drawing layer at each
+partition pin (measured on release-6's top before its pins were drawn). Both
 levels give SIGNOFF PASS (28 and 29 checks), and `make checks` passes every
 check but two at the top: flat shift hold inside `u_chan2` loses 15.1 ps
 against its 15 ps margin at SS (flat slack +23.3 ps), and the fclk free
