@@ -181,12 +181,12 @@ FINAL_REPORTS = $(addprefix $(CURDIR)/flow/common/,route_report.tcl route_pictur
 
 .PHONY: chan-cts chan-route chan-final top-cts top-route top-final
 
-# late_stages LEVEL WORK RESULTS ORFS TREE_INPUTS ROUTE_INPUTS AFTER_SHIFT ECO:
+# late_stages LEVEL WORK RESULTS ORFS TREE_INPUTS ROUTE_INPUTS AFTER_SHIFT ECO PINS:
 # the tree, routing and final stages of one level; AFTER_SHIFT, if given, is a
-# script that the tree stage runs after the shift session, and ECO, if given,
-# names the ECO stage that the final stage then follows, and makes the final
-# stage draw the top's and the partitions' pins on the drawing layers
-# (flow/common/gds_pins.py)
+# script that the tree stage runs after the shift session, ECO, if given,
+# names the ECO stage that the final stage then follows, and PINS, if given,
+# names the top cell and the block cells whose pins the final stage draws on
+# the drawing layers (flow/common/gds_pins.py)
 define late_stages
 $(1)-cts: $(1)-place
 	$$(STAGE) $(2)/cts.stamp $(3)/4_cts.odb \
@@ -204,10 +204,10 @@ $(1)-route: $(1)-cts
 
 $(1)-final: $(1)-$(if $(8),eco,route)
 	$$(STAGE) $(2)/final.stamp $(3)/6_final.gds \
-	  $(2)/$(if $(8),eco,route).stamp $$(FINAL_REPORTS) $(if $(8),$$(CURDIR)/flow/common/gds_pins.py) -- \
+	  $(2)/$(if $(8),eco,route).stamp $$(FINAL_REPORTS) $(if $(9),$$(CURDIR)/flow/common/gds_pins.py) -- \
 	  bash -c "env QT_QPA_PLATFORM=offscreen $$($(4)) do-final && \
 	    $$($(4)) do-gds && \
-	    $(if $(8),env GDS_PINS_FILE=$(3)/6_final.gds GDS_PINS_TOP=bosten_wfm GDS_PINS_BLOCKS=wfm_channel \
+	    $(if $(9),env GDS_PINS_FILE=$(3)/6_final.gds GDS_PINS_TOP=$(firstword $(9)) GDS_PINS_BLOCKS='$(wordlist 2,9,$(9))' \
 	      klayout -b -r $$(CURDIR)/flow/common/gds_pins.py &&) \
 	    $$($(4)) run RUN_SCRIPT=$$(CURDIR)/flow/common/route_report.tcl \
 	      RUN_LOG_NAME_STEM=6_figures WFM_REPORT_STAGE=6_final && \
@@ -216,7 +216,7 @@ $(1)-final: $(1)-$(if $(8),eco,route)
 endef
 
 $(eval $(call late_stages,chan,$(CHAN_WORK),$(CHAN_RESULTS),CHAN_LATE_ORFS,$(addprefix $(CURDIR)/flow/wfm_channel/,cts_prepare.tcl config.mk)))
-$(eval $(call late_stages,top,$(TOP_WORK),$(TOP_RESULTS),TOP_LATE_ORFS,$(addprefix $(CURDIR)/flow/bosten_wfm/,cts_prepare.tcl cts_repair.tcl fclk_trim.tcl setup_after_shift.tcl scan_clock.tcl scan_gap.tcl strip_row.tcl config.mk) $(CURDIR)/flow/common/clock_chain.tcl,$(CURDIR)/flow/bosten_wfm/grt_layers.tcl,$(CURDIR)/flow/bosten_wfm/setup_after_shift.tcl,eco))
+$(eval $(call late_stages,top,$(TOP_WORK),$(TOP_RESULTS),TOP_LATE_ORFS,$(addprefix $(CURDIR)/flow/bosten_wfm/,cts_prepare.tcl cts_repair.tcl fclk_trim.tcl setup_after_shift.tcl scan_clock.tcl scan_gap.tcl strip_row.tcl config.mk) $(CURDIR)/flow/common/clock_chain.tcl,$(CURDIR)/flow/bosten_wfm/grt_layers.tcl,$(CURDIR)/flow/bosten_wfm/setup_after_shift.tcl,eco,bosten_wfm wfm_channel))
 
 # The top's ECO on the routed database: threshold-voltage swaps on the paths
 # that extracted timing still fails, with no wire moved (flow/common/eco_vt.tcl).

@@ -68,9 +68,14 @@ def nm(value):
     return value * dbu_per_nm
 
 
-# Read one layer, flat and merged
+# Read one layer, flat and merged, once
 # A layer that the level is not routed on must be empty, and is skipped.
+regions = {}
+
+
 def layer_region(name, number):
+    if name in regions:
+        return regions[name]
     index = layout.find_layer(number, 0)
     region = db.Region() if index is None else db.Region(top.begin_shapes_rec(index))
     region.merge()
@@ -78,10 +83,12 @@ def layer_region(name, number):
         if not region.is_empty():
             fail(f"layer {name} ({number}/0) has {region.count()} shapes, but LAYOUT_LAYERS leaves it out")
         print(f"layout rules: {name} is not drawn, skipped")
-        return None
-    if region.is_empty():
+        region = None
+    elif region.is_empty():
         fail(f"layer {name} ({number}/0) is empty under {top_name}")
-    print(f"layout rules: {name} has {region.count()} merged shapes")
+    else:
+        print(f"layout rules: {name} has {region.count()} merged shapes")
+    regions[name] = region
     return region
 
 

@@ -27,6 +27,10 @@ if not layout.has_cell(top_name):
     print(f"gds pins: ERROR no cell {top_name} in {path}")
     sys.exit(2)
 top = layout.cell(top_name)
+missing = [name for name in blocks if not layout.has_cell(name)]
+if missing:
+    print(f"gds pins: ERROR no cell {' '.join(missing)} in {path}")
+    sys.exit(2)
 
 # Draw the pins of the top cell and of each block instance
 counts = {}
@@ -50,9 +54,5 @@ for number in METALS:
                 added += 1
     counts[number] = added
 
-missing = [name for name in blocks if not layout.has_cell(name)]
-if missing:
-    print(f"gds pins: ERROR no cell {' '.join(missing)} in {path}")
-    sys.exit(2)
 layout.write(path)
 print("gds pins: " + ", ".join(f"{count} on {number}/0" for number, count in counts.items()) + f" in {top_name}")
