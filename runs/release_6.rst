@@ -143,6 +143,11 @@ windows.
 on both levels: the partition with 29 checks (run release-chan-8; 26 of 30
 and 19 of 20 mutants by the top bench) and the top with 30 (release-top-5).
 
+After the review mends of ``96211f2`` the top's final stage ran again, since
+it keys on ``gds_pins.py``. Its GDS is geometrically identical to the one
+signed off (KLayout ``LayoutDiff``) and differs only in the header's date, and
+the signed-off file was put back in the build folder.
+
 Project checks
 --------------
 
