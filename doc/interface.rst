@@ -44,8 +44,9 @@ At power-up, assert ``fclk_rst_n`` and every ``lclk_rst_n<c>`` together, with
 all clocks running, for at least 8 cycles of ``lclk_lo``: this cold reset is
 what sets each channel's generation and clock gates to known values. Every
 output has its reset value from 8 cycles of ``lclk_lo`` after the cold reset
-begins, or 3 ``fclk`` cycles if that is longer, except ``phy<c>_tx_data``,
-which has no reset and keeps its last flit. ``fclk_rst_n`` also resets
+begins, or 3 ``fclk`` cycles if that is longer, except ``phy<c>_tx_data``
+and ``ack_units``, which have no reset and keep their last value. Each is
+valid only with its valid signal. ``fclk_rst_n`` also resets
 ``CHRATE``, so after ``fclk_rst_n`` alone each channel at half rate switches
 back to full rate, while a link reset alone keeps the rate. Hold each reset
 port low for at least one cycle of the slowest clock that it reaches. Both PHY
