@@ -96,9 +96,6 @@ What changed since 1.0, and why
 * **Bench.** ``reset_cold`` checks the PHY outputs during each cold reset and
   that no channel changes rate after it, which catches a synchronizer whose
   output flop keeps its value in reset.
-* **Interface text on reset values.** ``ack_units`` has no reset, as in
-  1.0, and keeps its last mask through a cold reset. The interface now names
-  it beside ``phy<c>_tx_data`` (*Bosten-WFM interface*, Clocks and resets).
 * **Repair without gate cloning at the top**, and setup repair after the
   shift session by sizing alone, since cloning copied kept port cells.
 * **Bench and interface (after 1.0, unchanged here).** The partition takes up
