@@ -145,7 +145,7 @@ Closed:
   `b8da545` and `ea2ec3c` (7 steps, 0 failed each), whose flow scripts are
   those of `8bc2ce7`, and at `3461f0d` and `5a59c6b` with the port cells of release 1.1, and at
   `3da3212` with release-3's flow, at `b4f297b`, and at `28ccc61` and
-  `e1ca4e8` with the flow of release-3 pass 4, and at `54b688e` with release-4's RTL, benches and flow, and at `0eb909f` with the bench that kills mutant 10, and at `a4ba82c` and `b2ba5a9` with release-5's routing hook (7 steps, 0 failed each), and at `7ed3f57` with release-6's flow and the layout rules step, and at `60a669b` after the review mends (8 steps, 0 failed each).
+  `e1ca4e8` with the flow of release-3 pass 4, and at `54b688e` with release-4's RTL, benches and flow, and at `0eb909f` with the bench that kills mutant 10, and at `a4ba82c` and `b2ba5a9` with release-5's routing hook (7 steps, 0 failed each), and at `7ed3f57` with release-6's flow and the layout rules step, and at `60a669b` after the review mends, and at `652895b`, whose later commits change documents only (8 steps, 0 failed each).
 - Mutant survivor 10 is proved harmless outside resets (`make proofs`), and
   from `0eb909f` the top bench kills it: `reset_fclk` asserts `fclk_rst_n`
   in a rate switch's clock pause with the first FIFO word in flight
